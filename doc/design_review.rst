@@ -1,0 +1,134 @@
+Mangrove-SRCH design review
+===========================
+
+The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases
+through it and kept only faults that they could show. Rows R1 to R11 are their findings. Rows R12 to R16
+are faults found while the plan was written out as the specification. Every fix is part of the
+specification, and the last column names the testbench run or layout check that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A finger whose on-time sample is sample 1 of a beat needs its late sample from the next beat. If all
+       three taps are despread together, the symbol's last chip waits for that beat, about 915 cycles at
+       the real beat rate and 11 cycles with beats back to back, against a limit of 10.
+     - high
+     - Data, quick paging and pilot are despread on time in the cycle after the beat that holds the
+       on-time sample. Early and late run one beat behind and feed only the tracking loop.
+     - latency
+   * - R2
+     - Fingers at 2 and 30 chips dump the same symbol about 28 beats apart. Weighting at release uses the
+       early finger's pilot through symbol k and the late finger's through k-1, so the soft symbol differs
+       from the model whenever the delays differ.
+     - medium
+     - Each finger multiplies at its own dump by its filter value before this symbol's update and holds
+       the product. The combiner sums held products.
+     - deskew
+   * - R3
+     - At ENTRIES = 40 a sweep steps 20 chips. The base at chip 20 starts in bank 1 of row 1, so a pass
+       needs three reads of one bank and a rotation. Bases rounded to 16 chips instead make sweeps overlap
+       at 40 and leave gaps at 24.
+     - high
+     - Sweep s starts its integration (s x ENTRIES/2) mod 16 chips early, with its PN start moved back as
+       far. Bases stay whole rows and the sweeps tile the range exactly.
+     - sweep_edge
+   * - R4
+     - With toggle signalling, a core reset after an odd number of accesses clears the core's toggle but
+       not the fabric's, so the core sees a new request and repeats the last write, which can start a
+       search. A fabric reset with the request high makes the core run an access at address 0.
+     - high
+     - Four-phase level handshake whose idle state is the reset state. The core acts only on a rising
+       request with its acknowledge low and waits for the request to be low after its reset. The fabric
+       answers ERROR when the core is in reset and waits for the acknowledge to be low after its own reset.
+       The held registers take no reset.
+     - bridge_reset
+   * - R5
+     - HRESETn rises after fabric edge F0 and the master starts a write at F1. A two-stage synchronizer
+       keeps the slave in reset until F3, so the write is lost and answered OKAY.
+     - high
+     - ``fabric_rst_n`` is HRESETn and resets the fabric flops directly. Only the core domain
+       synchronizes it.
+     - fabric_reset
+   * - R6
+     - A finger disabled while holding a symbol valid gets no clock edge during a short core reset. After
+       re-enable the stale valid reaches the combiner and the output stays one symbol off.
+     - high
+     - Every clock gate's enable is ORed with its domain's reset, and the minimum reset length counts one
+       gated edge.
+     - reset_random
+   * - R7
+     - ENTRIES = 32, Nc = 64, M = 1, start at chip 4,032. The last pass reads row 256, which wraps to row
+       0, so hypothesis 31 takes 15 of its 64 chips from the start of the slot.
+     - medium
+     - A start whose reads leave the 4,096-chip buffer is refused with ERROR and an error status, and
+       nothing runs.
+     - limits
+   * - R8
+     - M8 runs horizontally like the M1 and M2 rails, so a via stack lands on a rail only where an M8
+       strap happens to lie over it, about 2 of 18 VDD rails. The other rails are left unconnected and
+       the power grid check fails.
+     - medium
+     - Vertical M5 straps over the whole core, at most 20 um apart per net, joined to M8 at every crossing
+       with the kit's cut pitches.
+     - signoff grid and ir
+   * - R9
+     - The stage budget assumed SLVT flops. With RVT ``SDFHx1`` (97 ps to output, 36 ps setup at SS) and
+       the derate on split clock branches a stage has about 667 ps instead of 730, and the east port
+       about 357 ps.
+     - medium
+     - Flops and clock buffers are LVT, and the budgets are derived again from the Liberty figures in the
+       specification.
+     - placed timing at SS
+   * - R10
+     - An ungated SRAM clock draws 1.345 pJ per edge, about 3 mW per macro at 1.125 GHz, beyond the 2.0
+       and 0.5 mW that the IR check assumes.
+     - medium
+     - Each SRAM wrapper gates its macro's clock with the chip enable.
+     - signoff power
+   * - R11
+     - Lanes, accumulate and register file, about 14,000 cells or 1,976 um2, in a band of 100 x 26 um east
+       of the window reach 76% local density, so the file spills and its port buses stretch.
+     - medium
+     - Compact window under the pin channels, lanes from x of about 46 um, register file banks in a
+       taller region east of the bank row. No region is planned above 60%.
+     - placed density and congestion maps
+   * - R12
+     - Nothing ties a finger's PN start to the time base of the search results, so the host cannot place
+       a finger on a path that the search found.
+     - high
+     - ``BEAT_COUNT`` is readable over AHB, buffer chip c is beat c, and a finger starts at the beat
+       whose count equals its start beat.
+     - finger_start
+   * - R13
+     - A search can start on a buffer that is still being filled, or a capture started during a search
+       overwrites samples that the search is still reading.
+     - high
+     - A capture done status bit. A search start is refused until the capture is complete, and a capture
+       start is refused while a search runs.
+     - limits
+   * - R14
+     - At 63.5 chips of skew the early finger dumps its next symbol before the combiner has used the
+       previous one, so its held product is overwritten.
+     - high
+     - Two held product registers per finger, chosen by symbol parity.
+     - deskew
+   * - R15
+     - The host reads the result words while the next search ends and the banks swap, so one set mixes
+       words of two searches without any sign of it.
+     - medium
+     - Every result read returns the number of its bank in bit 28, and the host reads the set again
+       when that bit changes.
+     - errors
+   * - R16
+     - At ENTRIES above 32 an accepted search with many sweeps has positions beyond the 10-bit field, so
+       result positions wrap.
+     - medium
+     - A start with sweeps x ENTRIES above 1,024 is refused.
+     - limits
