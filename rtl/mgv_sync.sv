@@ -1,0 +1,32 @@
+// Level synchronizer
+
+module mgv_sync #(
+  parameter int              STAGES      = 2,
+  parameter int              WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage [STAGES];
+
+  // Shift the level through the stages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < STAGES; i++) begin
+        stage[i] <= RESET_VALUE;
+      end
+    end else begin
+      stage[0] <= d;
+      for (int i = 1; i < STAGES; i++) begin
+        stage[i] <= stage[i-1];
+      end
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
