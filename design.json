@@ -73,7 +73,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=raw",
+   "+test=latency",
+   "+test=deskew",
+   "+test=sweep_edge",
+   "+test=bridge_reset",
+   "+test=fabric_reset",
+   "+test=reset_random",
+   "+test=limits",
+   "+test=errors",
+   "+test=saturation",
+   "+test=finger_start"
   ],
   "timescale": "1ns/1ps"
  },

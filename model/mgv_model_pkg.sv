@@ -2,7 +2,7 @@
 
 package mgv_model_pkg;
 
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES = 24;
   localparam int WINDOW_CHIPS = ENTRIES / 2;
   localparam int WINDOW_ROWS = (16 + ENTRIES / 2 + 15) / 16;
   localparam int BUFFER_CHIPS = 4096;

@@ -26,7 +26,8 @@ module bus_core_regs (
   input  logic           start_ok,
   output logic           search_active,
   output logic           capture_active,
-  output logic           search_done_level,
+  output logic           search_done_toggle,
+  output logic           capture_done_toggle,
   output logic           config_error,
 
   // Search configuration
@@ -94,6 +95,7 @@ module bus_core_regs (
   localparam logic [3:0] FINGER_TRACK      = 4'h5;
   localparam logic [3:0] FINGER_STATUS     = 4'h6;
 
+  logic           capture_done_previous;
   logic [9:0]  word;
   logic        is_control;
   logic        is_neighbor;
@@ -185,10 +187,14 @@ module bus_core_regs (
   end
 
   // Track the sticky status
+  // Each done event flips a toggle, so that a start accepted right after the event cannot hide
+  // it from the fabric before the synchronizer has sampled it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_error <= 1'b0;
-      search_done_level <= 1'b0;
+      search_done_toggle <= 1'b0;
+      capture_done_toggle <= 1'b0;
+      capture_done_previous <= 1'b0;
       search_count <= '0;
     end else begin
       if (search_refuse) begin
@@ -196,11 +202,13 @@ module bus_core_regs (
       end else if (search_accept) begin
         config_error <= 1'b0;
       end
-      if (search_accept) begin
-        search_done_level <= 1'b0;
-      end else if (search_done) begin
-        search_done_level <= 1'b1;
+      if (search_done) begin
+        search_done_toggle <= !search_done_toggle;
       end
+      if (capture_done && !capture_done_previous) begin
+        capture_done_toggle <= !capture_done_toggle;
+      end
+      capture_done_previous <= capture_done;
       if (search_done) begin
         search_count <= search_count + 8'd1;
       end

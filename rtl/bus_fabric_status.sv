@@ -6,7 +6,8 @@ module bus_fabric_status (
 
   // Synchronized core state
   input  logic        search_busy,
-  input  logic        search_done_level,
+  input  logic        search_done_toggle,
+  input  logic        capture_done_toggle,
   input  logic        capture_done,
   input  logic        config_error,
   input  logic        core_in_reset,
@@ -33,17 +34,19 @@ module bus_fabric_status (
   logic [1:0] irq_enable;
   logic [1:0] irq_enable_next;
 
-  // Keep the previous levels through reset
-  // They follow the synchronized levels without a reset, so a level that was already high when
-  // the fabric left reset, or that fell with a core reset, raises no interrupt.
+  // Keep the previous toggles through reset
+  // They follow the synchronized toggles without a reset, so an event from before the fabric left
+  // reset raises no interrupt.
   always_ff @(posedge clk) begin
-    search_done_previous <= search_done_level;
-    capture_done_previous <= capture_done;
+    search_done_previous <= search_done_toggle;
+    capture_done_previous <= capture_done_toggle;
   end
 
-  // Detect the rising edges
-  assign rise[0] = search_done_level & !search_done_previous;
-  assign rise[1] = capture_done & !capture_done_previous;
+  // Detect the events
+  // A core reset clears both toggles one core cycle after the core reset flag falls, so the flag
+  // reaches this domain no later than the cleared toggles do, and masks them.
+  assign rise[0] = (search_done_toggle ^ search_done_previous) & !core_in_reset;
+  assign rise[1] = (capture_done_toggle ^ capture_done_previous) & !core_in_reset;
 
   // Update the interrupt status, new events first
   assign clear = (write && (index == INDEX_IRQ_STATUS)) ? wdata : 2'b00;

@@ -38,6 +38,7 @@ module mangrove_srch (
 
   // Core domain resets
   logic          core_rst_n_sync;
+  logic          fabric_rst_n_q;
   logic          fabric_rst_n_core;
 
   // West input
@@ -67,7 +68,9 @@ module mangrove_srch (
   logic          start_ok;
   logic          search_active;
   logic          capture_active;
-  logic          search_done_level;
+  logic          search_done_toggle;
+  logic          capture_done_toggle;
+  logic          capture_toggle_fabric;
   logic          config_error;
 
   // Fingers and combiner
@@ -142,10 +145,17 @@ module mangrove_srch (
     .rst_n_out      (core_rst_n_sync)
   );
 
+  // Register the fabric reset in its own domain
+  // The port carries a bus input delay of half the fabric period, which leaves nothing of the
+  // crossing's bound for the wire into the core synchronizer, so the crossing starts at a flop.
+  always_ff @(posedge fabric_clk) begin
+    fabric_rst_n_q <= fabric_rst_n;
+  end
+
   // Bring the fabric reset into the core domain
   mgv_reset_sync u_fabric_reset_sync (
     .clk            (core_clk),
-    .rst_n_async_in (fabric_rst_n),
+    .rst_n_async_in (fabric_rst_n_q),
     .test_mode      (test_mode),
     .rst_n_out      (fabric_rst_n_core)
   );
@@ -258,7 +268,8 @@ module mangrove_srch (
     .start_ok          (start_ok),
     .search_active     (search_active),
     .capture_active    (capture_active),
-    .search_done_level (search_done_level),
+    .search_done_toggle  (search_done_toggle),
+    .capture_done_toggle (capture_done_toggle),
     .config_error      (config_error),
     .cfg_start_row     (cfg_start_row),
     .cfg_coh_sel       (cfg_coh_sel),
@@ -337,12 +348,12 @@ module mangrove_srch (
   );
 
   mgv_sync #(
-    .WIDTH (4)
+    .WIDTH (5)
   ) u_status_sync (
     .clk   (fabric_clk),
     .rst_n (1'b1),
-    .d     ({config_error, capture_done, search_done_level, search_busy}),
-    .q     ({config_error_fabric, capture_done_fabric, search_done_fabric, search_busy_fabric})
+    .d     ({capture_done_toggle, config_error, capture_done, search_done_toggle, search_busy}),
+    .q     ({capture_toggle_fabric, config_error_fabric, capture_done_fabric, search_done_fabric, search_busy_fabric})
   );
 
   assign core_in_reset = !core_rst_n_fabric;
@@ -400,7 +411,8 @@ module mangrove_srch (
     .clk               (fabric_clk),
     .rst_n             (fabric_rst_n),
     .search_busy       (search_busy_fabric),
-    .search_done_level (search_done_fabric),
+    .search_done_toggle  (search_done_fabric),
+    .capture_done_toggle (capture_toggle_fabric),
     .capture_done      (capture_done_fabric),
     .config_error      (config_error_fabric),
     .core_in_reset     (core_in_reset),

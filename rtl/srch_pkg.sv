@@ -3,7 +3,7 @@
 package srch_pkg;
 
   // Sizing
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES = 24;
   localparam int PASS_CYCLES = ENTRIES / 4;
   localparam int WINDOW_CHIPS = ENTRIES / 2;
   localparam int WINDOW_ROWS = (16 + ENTRIES / 2 + 15) / 16;

@@ -1275,7 +1275,9 @@ module mangrove_srch_tb;
 
       delays = '{10, 17, 50, 75};
       neighbors = '{50 * 64, 123 * 64, 301 * 64};
-      neighbor_delays = '{24, 77, 101};
+
+      // Place the neighbors in sweeps 0, 2 and 3 of the four searched
+      neighbor_delays = '{entries - 8, 2 * entries + 13, 3 * entries + 5};
       u_src.clear();
       u_src.noise_sigma = 1.0;
       u_src.add_path(0, delays[0], SERVING, 1.3, 1.1, 5, 0.9, 19, 4, 0.4);
@@ -1502,26 +1504,75 @@ module mangrove_srch_tb;
     // sweep_edge: paths on the boundary between two sweeps
     // ------------------------------------------------------------------
 
+    // First beat that position pos reads in its sweep
+    function automatic int position_first_beat(input int start_row, input int pos);
+      int step;
+      step = (pos / entries) * entries / 2;
+      return 16 * start_row + step - step % 16 + ((pos % entries) >> 1);
+    endfunction
+
     task automatic test_sweep_edge();
       search_cfg_t cfg;
       int pos [5];
       int offset [5];
+      int pair_first;
+      int first_latest;
+      int first_earliest;
+      int coherent;
+      int dump_first;
+      int dump_last;
+      longint live_first;
+      longint live_last;
       pos = '{entries - 1, 2 * entries - 1, 3 * entries - 1, 1, 4 * entries - 1};
       for (int j = 0; j < 5; j++)
         offset[j] = ((11 + 29 * j) * 64) % 32768;
 
-      // Without noise, and with every path on an odd position, hypotheses 2k+1 and 2k+2 see equal samples
+      // Find the chips that every edge pair integrates in the same dump. Odd
+      // position p reads sample 1 of beat u where p + 1 reads sample 0 of beat
+      // u + 1, with the same PN chip, so p + 1 counts from one beat earlier.
+      first_latest = -1000000;
+      first_earliest = 1000000;
+      for (int j = 0; j < 4; j++) begin
+        for (int side = 0; side < 2; side++) begin
+          pair_first = position_first_beat(0, pos[j] + side) - side;
+          if (pair_first > first_latest)
+            first_latest = pair_first;
+          if (pair_first < first_earliest)
+            first_earliest = pair_first;
+        end
+      end
+      cfg = make_search(0, 1, 2, 4, 5);
+      coherent = 64 << cfg.coh_sel;
+      note($sformatf("edge pairs start at beats %0d..%0d of the slot, so %0d chips of each %0d-chip dump are common",
+                     first_earliest, first_latest, coherent - (first_latest - first_earliest), coherent));
+      if (first_latest - first_earliest >= coherent)
+        fail("sweep edge: no chip lies in the same dump of every window");
+
+      // Without noise, with every path on an odd position and the signal only in
+      // chip slots that each edge pair integrates in the same dump, both sides of
+      // an edge sum the same products, so their energies tie exactly
       for (int pass = 0; pass < 2; pass++) begin
         u_src.clear();
         u_src.noise_sigma = (pass == 0) ? 0.0 : 0.9;
         for (int j = 0; j < 5; j++)
           u_src.add_path(j, pos[j], offset[j], 1.0, 0.0, 0, 0.0, 0, 1, 0.0);
-        capture_slot("sweep edge");
-        cfg = make_search(0, 1, 2, 4, 5);
+        start_capture();
+        if (pass == 0) begin
+          for (int d = 0; d < cfg.dumps; d++) begin
+            dump_first = coherent * d;
+            dump_last = coherent * d + coherent - 1;
+            live_first = capture_stream_start + longint'(first_latest) + longint'(dump_first);
+            live_last = capture_stream_start + longint'(first_earliest) + longint'(dump_last);
+            u_src.add_gate(2 * live_first + 1, 2 * live_last + 2);
+          end
+        end
+        west_go(4096, 0, 0);
+        wait_capture_done("sweep edge");
+        west_wait_done(100);
         for (int j = 0; j < 5; j++)
           cfg.nbr_phase[j] = neighbor_phase(offset[j], capture_stream_start, 0);
         if (pass == 0)
-          run_search(cfg, "sweep edge without noise");
+          run_search(cfg, "sweep edge without noise, signal in the common chips");
         else
           run_search(cfg, "sweep edge with noise");
         for (int j = 0; j < 4; j++) begin
@@ -1534,6 +1585,10 @@ module mangrove_srch_tb;
           end
         end
         expect_peak(4, pos[4], pos[4], "sweep edge");
+        if (pass == 0)
+          note($sformatf("sweep edge: ties of energy %0d, %0d, %0d and %0d at positions %0d, %0d, %0d and %0d",
+                         expected_result[0][27:10], expected_result[2][27:10], expected_result[4][27:10],
+                         expected_result[6][27:10], pos[0], pos[1], pos[2], pos[3]));
       end
     endtask
 
@@ -1871,7 +1926,9 @@ module mangrove_srch_tb;
       search_cfg_t cfg;
       logic [31:0] data;
       model_restart();
-      traffic_start(label, 0, 2);
+
+      // Integrate 1024 chips, because over 128 the weaker path at 41 half chips often came out strongest
+      traffic_start(label, 1, 8);
       finish_search(label);
       expect_peak(0, 12, 13, label);
       core_wait(600);
@@ -2098,6 +2155,7 @@ module mangrove_srch_tb;
       search_cfg_t cfg;
       logic [31:0] data;
       logic [31:0] count_before;
+      int most_sweeps;
       u_src.clear();
       u_src.noise_sigma = 1.0;
       for (int j = 0; j < 4; j++)
@@ -2119,15 +2177,31 @@ module mangrove_srch_tb;
 
       // Each buffer bound exactly met, then passed by one row
       limit_pair(make_search(0, 0, 1, 1, 2), "Nc 64 M 1");
-      limit_pair(make_search(0, 0, 1, 1024 / entries, 1), "most sweeps");
+      most_sweeps = (1024 / entries < 32) ? 1024 / entries : 32;
+      if (32 * entries < 1024)
+        note($sformatf("32 sweeps of %0d entries cover %0d half chips, so the sweep range binds first: 32 must run",
+                       entries, 32 * entries));
+      else if (32 * entries == 1024)
+        note("32 sweeps of 32 entries meet the sweep range and the 1024 limit together");
+      else
+        note($sformatf("the 1024 limit binds at %0d sweeps of %0d entries, before the sweep range", most_sweeps,
+                       entries));
+      limit_pair(make_search(0, 0, 1, most_sweeps, 1), $sformatf("most sweeps (%0d)", most_sweeps));
       limit_pair(make_search(0, 0, 63, 1, 1), "Nc 64 M 63");
       limit_pair(make_search(0, 3, 7, 1, 1), "Nc 512 M 7");
       limit_pair(make_search(0, 2, 2, 7, 3), "seven sweeps");
       limit_pair(make_search(0, 0, 1, 1, 32), "32 pilots");
 
       // Settings out of range
-      cfg = make_search(0, 0, 1, 1024 / entries + 1, 1);
-      refuse_search(cfg, "sweeps times ENTRIES over 1024");
+      if (most_sweeps < 32) begin
+        cfg = make_search(0, 0, 1, most_sweeps + 1, 1);
+        refuse_search(cfg, $sformatf("%0d sweeps, sweeps times ENTRIES over 1024", most_sweeps + 1));
+      end else if (32 * entries == 1024) begin
+        note("33 sweeps of 32 entries break the sweep range and the 1024 limit together, refused below");
+      end else begin
+        note($sformatf("sweeps times ENTRIES passes 1024 only beyond 32 sweeps at ENTRIES %0d, 33 sweeps refused below",
+                       entries));
+      end
       refuse_search(make_search(0, 0, 64, 1, 1), "4096 chips");
       refuse_search(make_search(0, 0, 0, 1, 1), "no dumps");
       refuse_search(make_search(0, 0, 65, 1, 1), "65 dumps");

@@ -6,6 +6,7 @@ module mgv_slot_source;
 
   localparam int PN_PERIOD = 32768;
   localparam int MAX_PATHS = 48;
+  localparam int MAX_GATES = 8;
 
   typedef struct {
     int  station;
@@ -29,6 +30,9 @@ module mgv_slot_source;
   longint unsigned noise_seed = 64'd1;
   longint unsigned data_seed = 64'd7;
   bit  alternate_data = 1'b0;
+  longint gate_first [MAX_GATES];
+  longint gate_last [MAX_GATES];
+  int  gate_count = 0;
 
   // Step a generator state as the standard defines it, with the inserted zero
   function automatic logic [14:0] pn_step(input logic [14:0] state, input bit is_q);
@@ -135,6 +139,26 @@ module mgv_slot_source;
     path_count = 0;
     noise_sigma = 0.0;
     alternate_data = 1'b0;
+    gate_count = 0;
+  endfunction
+
+  // Let the paths through only from half chip first to half chip last of the
+  // stream. Once a gate is set, samples outside every gate carry noise alone.
+  function automatic void add_gate(input longint first, input longint last);
+    if (gate_count >= MAX_GATES)
+      $fatal(1, "mgv_slot_source: more than %0d gates", MAX_GATES);
+    gate_first[gate_count] = first;
+    gate_last[gate_count] = last;
+    gate_count++;
+  endfunction
+
+  function automatic bit gate_open(input longint tau);
+    if (gate_count == 0)
+      return 1'b1;
+    for (int g = 0; g < gate_count; g++)
+      if (tau >= gate_first[g] && tau <= gate_last[g])
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic void add_path(input int station, input int delay, input int pn_offset,
@@ -192,9 +216,11 @@ module mgv_slot_source;
     int p_q;
     int value_i;
     int value_q;
+    int paths_live;
     sum_i = 0.0;
     sum_q = 0.0;
-    for (int p = 0; p < path_count; p++) begin
+    paths_live = gate_open(tau) ? path_count : 0;
+    for (int p = 0; p < paths_live; p++) begin
       k = floor_div(tau - longint'(paths[p].delay), 2);
       chip = k & 63;
       symbol = floor_div(longint'(k), 64);

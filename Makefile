@@ -1,0 +1,39 @@
+# Mangrove-SRCH build and sign-off
+
+SIGNOFF_CONFIG := signoff/mangrove_srch.toml
+include flow/orfs.mk
+
+PLACED := $(FLOW_RESULTS)/3_3_place_gp.odb
+
+.PHONY: ci bench mutants coverage place early check-floorplan rf-slack clean
+
+# Function: lock, design description and the twelve bench runs
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Function: mutants drawn from the RTL
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+# Function: line and branch coverage of the bench
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
+# Layout: synthesis, floorplan, power grid, scan and global placement
+place: flow-place-gp
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff/early
+
+# Floorplan and scan targets on the placed database
+check-floorplan: flow-check-floorplan
+
+# Worst setup slack of each register-file port
+rf-slack: flow-rf-slack
+
+# Everything that continuous integration runs
+ci: bench mutants place early check-floorplan
+
+clean:
+	rm -rf build/flow build/signoff

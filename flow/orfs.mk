@@ -1,0 +1,37 @@
+# OpenROAD-flow-scripts runs
+
+# Include this from the project Makefile. FLOW_THREADS sets the threads of each run, and
+# FLOW_VARIANT names the build folder under build/flow.
+FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
+FLOW_THREADS ?= 4
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mangrove_srch/$(FLOW_VARIANT)
+
+# The platform overwrites DONT_USE_CELLS, so the full list goes on the command line. DFFHQx4 has
+# no scan twin, and the RVT cells are loaded only for the port driver of the constraints.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+ORFS = $(MAKE) -C $(FLOW_PROJECT) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: flow-synth flow-floorplan flow-place-gp flow-check-floorplan flow-rf-slack flow-clean
+
+flow-synth:
+	$(ORFS) synth
+
+flow-floorplan:
+	$(ORFS) floorplan
+
+flow-place-gp:
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+flow-check-floorplan: flow-place-gp
+	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl
+
+flow-rf-slack: flow-place-gp
+	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/rf_port_slack.tcl
+
+flow-clean:
+	$(ORFS) clean_all
