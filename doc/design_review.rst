@@ -3,8 +3,9 @@ Mangrove-SRCH design review
 
 The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases
 through it and kept only faults that they could show. Rows R1 to R11 are their findings. Rows R12 to R16
-are faults found while the plan was written out as the specification. Every fix is part of the
-specification, and the last column names the testbench run or layout check that shows it.
+are faults found while the plan was written out as the specification, and rows R17 and R18 are faults
+found during implementation. Every fix is part of the specification, and the last column names the
+testbench run or layout check that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +23,7 @@ specification, and the last column names the testbench run or layout check that 
      - high
      - Data, quick paging and pilot are despread on time in the cycle after the beat that holds the
        on-time sample. Early and late run one beat behind and feed only the tracking loop.
-     - latency
+     - latency, workload
    * - R2
      - Fingers at 2 and 30 chips dump the same symbol about 28 beats apart. Weighting at release uses the
        early finger's pilot through symbol k and the late finger's through k-1, so the soft symbol differs
@@ -91,7 +92,7 @@ specification, and the last column names the testbench run or layout check that 
        and 0.5 mW that the IR check assumes.
      - medium
      - Each SRAM wrapper gates its macro's clock with the chip enable.
-     - signoff power
+     - signoff power with the workload activity
    * - R11
      - Lanes, accumulate and register file, about 14,000 cells or 1,976 um2, in a band of 100 x 26 um east
        of the window reach 76% local density, so the file spills and its port buses stretch.
@@ -130,5 +131,22 @@ specification, and the last column names the testbench run or layout check that 
      - At ENTRIES above 32 an accepted search with many sweeps has positions beyond the 10-bit field, so
        result positions wrap.
      - medium
-     - A start with sweeps x ENTRIES above 1,024 is refused.
+     - A start with sweeps x ENTRIES above 1,024 is refused. At ENTRIES = 24 the range of 32 sweeps
+       binds first.
      - limits
+   * - R17
+     - The fabric reset entered the core synchronizer straight from the port. Its bus input delay of
+       1,250 ps exceeded the 888 ps bound on a path between the clocks, and placed timing at SS showed
+       -535 ps of slack at the synchronizer's first stage.
+     - medium
+     - A ``fabric_clk`` register takes ``fabric_rst_n`` before the core synchronizer, so the crossing
+       starts at a flop. The minimum length of ``fabric_rst_n`` is derived through that register.
+     - placed timing at SS, fabric_reset
+   * - R18
+     - A start accepted within about three fabric cycles after a search ended cleared the done level
+       before the fabric had sampled it, so the search-done interrupt was lost. A capture start right
+       after a capture completed lost its interrupt the same way.
+     - high
+     - Each search end and capture completion flips a toggle in the core. The fabric sets the interrupt on
+       any change of the synchronized toggle, and ignores changes while it sees the core in reset.
+     - errors, reset_random

@@ -34,7 +34,9 @@ Clocks and resets
 
 The clocks carry 27 ps of setup and 8 ps of hold uncertainty in the block's constraints. The minimum length
 of each reset, and what a reset of one domain alone does, are given in the interface description
-(``interface.rst``). The two resets can be asserted in any order and released in any order.
+(``interface.rst``). The two resets can be asserted in any order and released in any order. At power-up,
+``fabric_rst_n`` must also stay low for the first few fabric cycles of the core reset, as the interface
+description states.
 
 Pins and port budgets
 ---------------------

@@ -136,7 +136,8 @@ response with no wait state. Only word transfers are accepted (``ahb_hsize`` = 2
 
 An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and the second with it high, and
 ``ahb_hresp`` high in both. Wait states below are the data-phase cycles before the response, with
-``ahb_hreadyout`` low and ``ahb_hresp`` low.
+``ahb_hreadyout`` low and ``ahb_hresp`` low. The counts that depend on the crossing hold at the nominal
+clocks (0.888 ns and 2.5 ns). Where two counts are given, the phase of the clocks decides between them.
 
 .. list-table::
    :header-rows: 1
@@ -145,29 +146,33 @@ An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and the
    * - Access
      - Wait states
      - Response
-   * - Fabric registers, 0xF00 to 0xF08
+   * - Fabric register, 0xF00 to 0xF08
      - 1
-     - OKAY or ERROR
+     - OKAY
    * - A size other than a word, a misaligned address, an unmapped address from 0xF0C, a write to
        ``STATUS``
      - 0
      - ERROR
-   * - Any other address while ``STATUS[2]`` reads 1
+   * - Any address below 0xF00 while ``STATUS[2]`` reads 1
      - 1
      - ERROR
-   * - Core-domain register
-     - 4 to 6
+   * - Core-domain register, or an address below 0xF00 that the core refuses
+     - 5
      - OKAY or ERROR
    * - ``RESULT_w``
-     - 5 to 7
+     - 5 or 6
      - OKAY
-   * - Core-domain access whose address phase ends fewer than 3 cycles after the previous core-domain
-       access ended
-     - up to 3 more
+   * - Core-domain access whose address phase is the last data cycle of the previous core-domain access
+     - 1 or 2 more
+     - 
+   * - Core-domain access whose address phase follows that cycle by one cycle
+     - 0 or 1 more
      - 
 
 Every address below 0xF00 is decoded in the core domain, so an unmapped one there, a write to a read-only
-register and a refused write are all answered with ERROR after the crossing.
+register and a refused write are all answered with ERROR after the crossing, in the same 5 wait states
+as an OKAY access. A core-domain access that starts later than the cases above, or after a fabric
+register access, gets no extra wait state.
 
 Bridge
 ~~~~~~
@@ -176,9 +181,10 @@ The fabric side holds the address, the write data and the direction in registers
 raises its request. The core synchronizes the request in two stages, acts on it only when it has risen
 while the acknowledge is low, performs the access, holds the read data and the error flag and raises the
 acknowledge. The fabric synchronizes the acknowledge in two stages, ends the AHB transfer and drops its
-request. The core then drops the acknowledge once it sees the request low. The fabric launches the next
-access only when the acknowledge reads low, which is where the extra wait states of a close second access
-come from. The idle state, with request and acknowledge low, is also the reset state on both sides.
+request. The core then drops the acknowledge once it sees the request low. This return to idle ends 1 or
+2 fabric cycles after the AHB transfer completes. The fabric launches the next access only when the
+acknowledge reads low, which is where the extra wait states of a close second access come from. The idle
+state, with request and acknowledge low, is also the reset state on both sides.
 
 Registers
 ---------
@@ -230,7 +236,7 @@ Control and status
    * - 0x030
      - ``SEARCH_ENTRIES``
      - RO
-     - 32
+     - 24
      - ``[7:0]`` ENTRIES.
 
 A write of ``CONTROL`` with bit 0 alone starts a search if the start check passes, and one with bit 1
@@ -418,12 +424,11 @@ Fabric status and interrupt
      - ``[1:0]`` enables of the two interrupt sources.
 
 ``STATUS`` bits 0, 2, 3 and 4 are synchronized copies of core levels and follow them within 3 fabric
-cycles. ``IRQ_STATUS[0]`` is set when a search ends and ``IRQ_STATUS[1]`` when a capture completes, within 4
-fabric cycles of the core event, and ``ahb_irq`` follows in the same cycle. An event in the same cycle as a
-write that clears its bit leaves the bit set. Because the done levels cross through synchronizers, a new
-start accepted within 3 fabric cycles after a search ended, or a capture start within 3 fabric cycles after
-a capture completed, may hide that event from ``IRQ_STATUS``. The completed search count in
-``CORE_STATUS[15:8]`` counts every search.
+cycles. Every search end and every capture completion flips a toggle in the core domain, and the fabric
+sets ``IRQ_STATUS[0]`` or ``IRQ_STATUS[1]`` when it sees the synchronized toggle change, within 4 fabric
+cycles of the core event. ``ahb_irq`` follows in the same cycle. Every event sets its bit, also when a new
+start is accepted right after it. An event in the same cycle as a write that clears its bit leaves the bit
+set. A core reset returns the toggles to 0 without setting either bit.
 
 Running a search
 ----------------
@@ -463,18 +468,20 @@ Choose ``B`` ahead of the value that ``BEAT_COUNT`` returned by more than the be
 before the ``FINGER_CTRL`` write completes. A finger whose start beat has already passed waits until the
 count wraps.
 
-To combine several fingers on one pilot, start them all at chip 0 of the same symbol. Choose a PN index
-``t0`` that is a multiple of 64, take ``B_f = 16*S_r + (pos_f >> 1) + d`` with the same ``d`` for every
-finger, where ``d`` is congruent to ``t0 - phi_j`` modulo 32768 and puts every ``B_f`` in the future, and
-give each finger the states at ``t0``, start chip 0, start parity 0 and start phase ``pos_f & 1``. Fingers
-that are combined must lie within 63.5 chips (127 half chips) of each other. Then:
+To combine several fingers on one pilot, start them so that their symbols line up, all at chip 0 of the
+same symbol. Choose a PN index ``t0`` that is a multiple of 64, take ``B_f = 16*S_r + (pos_f >> 1) + d``
+with the same ``d`` for every finger, where ``d`` is congruent to ``t0 - phi_j`` modulo 32768 and puts
+every ``B_f`` in the future, and give each finger the states at ``t0``, start chip 0, start parity 0 and
+start phase ``pos_f & 1``. Fingers that are combined must lie within 63.5 chips (127 half chips) of each
+other. With ``B_max`` the latest start beat:
 
 1. Write ``COMBINER_CTRL`` with bit 0 clear, then program and arm the fingers.
-2. Once every armed finger reads ``FINGER_STATUS[0]`` = 1, and within 64 beats after the latest start
-   beat, write ``COMBINER_CTRL`` with bit 0 set.
+2. Once every armed finger reads ``FINGER_STATUS[0]`` = 1, and before beat ``B_max + 63`` arrives, write
+   ``COMBINER_CTRL`` with bit 0 set and the shift.
 
-The first soft symbol is then symbol ``t0/64``, and every symbol after it is combined from all the
-fingers.
+The combiner then starts with parity 0 and the first soft symbol is symbol ``t0/64``. Every soft symbol is
+combined from the same symbol of all the fingers and leaves at the fixed latency. To change the shift
+later, write ``COMBINER_CTRL`` again with bit 0 set, which does not restart the combiner.
 
 Where requests meet
 -------------------
@@ -519,9 +526,15 @@ Where requests meet
      - No effect until the finger is armed and starts again.
    * - Write to another finger register between the arm and the start beat
      - Free. The finger may start with the old or the new value.
-   * - ``COMBINER_CTRL`` write while the combiner is enabled, with bit 0 set
-     - The new shift applies from the next combined symbol. The parity and the indicator period restart
-       only when bit 0 changes from 0 to 1.
+   * - ``COMBINER_CTRL`` write with bit 0 set while bit 0 reads 1
+     - Only the shift changes, from the next release. The expected parity and the indicator period go on.
+   * - ``COMBINER_CTRL`` write with bit 0 set while bit 0 reads 0
+     - The combiner restarts with parity 0 and a new indicator period. It releases at once any products
+       that the participating fingers already hold for parity 0, then for parity 1.
+   * - ``COMBINER_CTRL`` write with bit 0 clear while the combiner is enabled
+     - Nothing more is released. Symbols already released still leave, and a partial indicator period is
+       dropped at the next enable. The fingers go on and each new symbol overwrites the held product of
+       its parity.
    * - ``INDICATOR_CTRL`` write while the combiner runs
      - The new period and threshold apply from the next combined symbol. A period whose count already
        reaches the new length ends at that symbol.
@@ -529,6 +542,8 @@ Where requests meet
      - Dropped. They are not counted, written or seen by the fingers.
    * - ``IRQ_STATUS`` clear in the cycle of a new event
      - The event wins and the bit stays set.
+   * - Search or capture start accepted right after a search ended or a capture completed
+     - The event sets its ``IRQ_STATUS`` bit as usual.
    * - Access while either domain is in reset
      - See Resets below.
 
@@ -551,11 +566,13 @@ The core domain enters reset within 3 core cycles after ``core_rst_n`` falls. Th
 * Within 3 fabric cycles after the core enters reset, ``STATUS[2]`` reads 1. Every core-domain access then
   gets ERROR, and an access that was waiting in the bridge ends with ERROR. A write that the core had
   already performed is undone by the reset.
-* The fabric registers keep their values and stay accessible. A core reset sets no interrupt.
+* The fabric registers keep their values and stay accessible. The reset returns the done toggles to 0
+  while the fabric masks them, so it sets no interrupt. A search or capture that ends within 2 fabric
+  cycles before ``core_rst_n`` falls, or while the core is entering reset, may or may not set its bit.
 
 The core leaves reset within 3 core cycles after ``core_rst_n`` rises. A beat sampled at the west port in
 those cycles may be dropped, and later beats are taken. A core-domain access whose address phase ends
-within 5 fabric cycles after ``core_rst_n`` rises gets either ERROR or its normal response, and later ones
+within 3 fabric cycles after ``core_rst_n`` rises gets either ERROR or its normal response, and later ones
 get their normal response. ``STATUS[2]`` reads 0 once the fabric sees the core out of reset. The core
 serves a new request only after it has seen the request low, so a request made before the reset is never
 served.
@@ -563,16 +580,20 @@ served.
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
-The fabric flops take ``fabric_rst_n`` directly at the first ``fabric_clk`` edge where it is low. Then:
+The fabric flops take ``fabric_rst_n`` directly at the first ``fabric_clk`` edge where it is low. The core
+sees the reset through one fabric register and its two-stage synchronizer, 2 to 3 core cycles after that
+edge. Then:
 
 * ``IRQ_STATUS`` and ``IRQ_ENABLE`` are 0, ``ahb_irq`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp``
   is OKAY. No transfer is taken while ``fabric_rst_n`` is low.
-* The bridge request drops. An access that was in the bridge when the reset began is performed once or not
-  at all.
+* The bridge request drops. While the core sees the fabric reset, its side of the bridge is idle, with the
+  acknowledge low, and forgets a pending access. An access that was in the bridge when the reset began is
+  performed once or not at all.
 * The core domain goes on. A running search or capture continues, the fingers keep running, the
   configuration is kept and the result banks swap as usual.
-* A search or capture that ends while the fabric is in reset sets no interrupt. Read ``CORE_STATUS`` after
-  a fabric reset to learn what happened.
+* A search or capture that ends while ``fabric_rst_n`` is low sets no interrupt, except that one ending in
+  the last 3 fabric cycles of the reset may set its bit. Read ``CORE_STATUS`` after a fabric reset to learn
+  what happened.
 
 The slave takes a transfer in the first cycle after ``fabric_rst_n`` rises and handles it normally. After
 a reset of at least the minimum length the bridge is idle by then, so the access gets no extra wait state.
@@ -580,47 +601,49 @@ a reset of at least the minimum length the bridge is idle by then, so the access
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-Each reset must last long enough for every synchronizer, clock gate and handshake that it has to clear.
-With 0.888 ns for a core cycle and 2.5 ns for a fabric cycle:
+Each reset must last long enough for every synchronizer, clock gate and handshake that it has to clear. A
+synchronizer passes a reset on for as many whole cycles of its clock as the reset lasts, so the terms
+below are lengths of the pulse at the port. With 0.888 ns for a core cycle and 2.5 ns for a fabric cycle:
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - ``core_rst_n`` low
-     - Time
-   * - Two-stage core reset synchronizer, plus one cycle for the phase of the asynchronous edge
-     - 3 core cycles
-   * - One gated clock edge, so that gated flops take the reset
+   * - ``core_rst_n`` must cover
+     - Needed
+   * - Every core flop takes its reset at one edge of the synchronized reset. A gated flop gets that edge
+       because its gate's enable includes the reset.
      - 1 core cycle
-   * - Core-in-reset level through the two-stage synchronizer into the fabric, so that the bridge drops
-       its request and ends a waiting access
-     - 2 fabric cycles
-   * - Total
-     - 8.55 ns
+   * - The fabric sees the core in reset, ends a waiting access and drops its request. The level must still
+       be seen when the cleared done toggles arrive one core cycle after it, so that they set no interrupt.
+     - more than 1 core cycle and 1 fabric cycle (3.39 ns), so 4 core cycles (3.55 ns)
+   * - Minimum
+     - 10 core cycles (8.88 ns)
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - ``fabric_rst_n`` low
-     - Time
-   * - The fabric flops take the reset
+   * - ``fabric_rst_n`` must cover
+     - Needed
+   * - The fabric flops take the reset.
      - 1 fabric cycle
-   * - One gated clock edge
-     - 1 fabric cycle
-   * - Request low, and the fabric reset, through the two-stage synchronizers into the core, plus one
-       cycle for the phase
-     - 3 core cycles
-   * - The core drops its acknowledge
-     - 1 core cycle
-   * - Acknowledge low through the two-stage synchronizer into the fabric
-     - 2 fabric cycles
-   * - Total
-     - 13.55 ns
+   * - The reset register and the core synchronizer bring the reset into the core, which drops its
+       acknowledge at most 3 core cycles (2.66 ns) after the first low edge, so before the third edge. The
+       acknowledge then passes the fabric's two-stage synchronizer and reads low by the fourth edge, where
+       the first access after a reset of this length launches.
+     - 3 fabric cycles (7.5 ns)
+   * - Minimum
+     - 6 fabric cycles (15 ns)
 
-``core_rst_n`` must therefore stay low for at least 8.55 ns. In whole cycles that is 10 core cycles
-(8.88 ns), or 4 fabric cycles (10 ns) if the source counts the fabric clock. ``fabric_rst_n`` is synchronous
-to ``fabric_clk`` and must stay low for at least 6 fabric cycles (15 ns), which is longer than the 13.55 ns
-needed and equal to 16 core cycles (14.2 ns). When both resets are asserted together each must meet its own
-minimum. In mode ``shift`` the synchronized resets are held inactive.
+Both minimums leave a margin over what the design needs. A source that counts the fabric clock meets the
+``core_rst_n`` minimum with 4 fabric cycles (10 ns). When both resets are asserted together each must meet
+its own minimum, and they may be released in either order. In mode ``shift`` the synchronized resets are
+held inactive.
+
+The synchronizer stages and the fabric's edge detectors take no reset, so they hold unknown values at
+power-up. ``fabric_rst_n`` must then be low on at least the first 5 ``fabric_clk`` edges after
+``core_rst_n`` falls, or after both clocks start if both resets are low from the beginning. The core clears
+its done toggles at most 3 core cycles (2.66 ns) after the fall, the fabric's synchronizer takes them by
+the third fabric edge, and they pass its second stage and the edge detector by the fifth, so no unknown
+toggle sets an interrupt when the fabric leaves reset.

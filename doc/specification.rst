@@ -40,7 +40,7 @@ the fingers, the combiner and the east output registers. Both paths start from t
    * - Window
      - ``srch_window``
      - A load register filled from the four banks during a pass and a window that shifts two chips a
-       cycle. Each is ``16 + ENTRIES/2`` chips wide (512 bits at ENTRIES = 32).
+       cycle. Each holds the ``ENTRIES/2 + 15`` chips that the lanes reach in one pass.
    * - Lanes
      - four ``srch_lane``
      - Each lane despreads 16 chips a cycle at its own half-chip offset and sums them in a two-stage
@@ -82,25 +82,32 @@ the fingers, the combiner and the east output registers. Both paths start from t
      - Clock gate, level synchronizer and reset synchronizer. Every SRAM, clock gate and synchronizer
        is instantiated through its wrapper.
 
-ENTRIES is the sizing parameter of the searcher, set in ``srch_pkg``. It is a multiple of 4 from 24 to 40
-and is planned at 32. Every searcher module takes it from the package.
+ENTRIES is the sizing parameter of the searcher, set in ``srch_pkg``. It may be any multiple of 4 from
+24 to 40 and is set to 24, the value that comes nearest the planned size (see Area and outline). Every
+searcher module takes it from the package, and ``SEARCH_ENTRIES`` reads it back.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 30 40 30
 
    * - Derived size
      - Definition
-     - At ENTRIES = 32
+     - At ENTRIES = 24
    * - PASS_CYCLES
-     - ``ENTRIES/4``
-     - 8
+     - ``ENTRIES/4``, the cycles of one pass and the minimum revisit interval of an entry
+     - 6
    * - WINDOW_CHIPS
-     - ``ENTRIES/2``
-     - 16
+     - ``ENTRIES/2``, the chips of delay that one sweep covers
+     - 12
    * - WINDOW_ROWS
-     - ``(16 + ENTRIES/2 + 15)/16``, integer division
+     - ``(16 + ENTRIES/2 + 15)/16``, integer division, the rows loaded for a pass
      - 2
+   * - Window and load register
+     - ``ENTRIES/2 + 15`` chips of 16 bits each
+     - 27 chips, 432 bits
+   * - Sweep shift ``r_s``
+     - ``(s*ENTRIES/2) mod 16``, see Sweeps and hypotheses
+     - 0, 12, 8 and 4 chips for ``s mod 4`` = 0, 1, 2 and 3
 
 Searcher
 --------
@@ -181,6 +188,14 @@ the entries that are congruent to ``l`` modulo 4. The lane sums give ``corrI`` a
 
 An entry holds ``cI`` in bits ``[13:0]``, ``cQ`` in ``[27:14]`` and the energy in ``[45:28]``.
 
+No input can make either saturation act at the buffer's size. With 4-bit samples ``yI`` and ``yQ`` lie
+from -16 to 16, and each reaches 16 for one pair of PN chips only. A coherent interval of at most 512 chips
+therefore stays within -8,192 and 8,192, and it could exceed 8,191 only if the short PN held that pair for
+all 512 chips. Neither sequence has a run longer than 15 chips, so the coherent sums never leave the 14-bit
+range. Each dump adds at most 24 ``Nc``, so the energy of a sweep is at most 24 ``N``, which is 96,768 at the
+longest sweep that the start check allows and well below 262,143. The saturating logic is kept as the requirements state
+it, but no test reaches it.
+
 Peaks and result words
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -201,12 +216,16 @@ A search start is refused if any of the following holds. A refused start returns
 configuration error status and changes nothing else.
 
 * ``M`` is 0 or above 64, ``W`` is 0 or above 32, or ``P`` is 0 or above 32.
-* ``W*ENTRIES > 1024``, because the position has 10 bits.
+* ``W*ENTRIES > 1024``, because the position has 10 bits. At ENTRIES = 24 this rule cannot bind, because
+  ``W`` is at most 32 and 32 x 24 = 768.
 * The last row read lies past row 255, where the last row read is
   ``base_(W-1)/16 + N/16 + WINDOW_ROWS - 2``. Every sample that the search reads must lie inside the
   4,096-chip buffer, and a read never wraps.
 * The capture is running, or no capture has completed since the last capture start or core reset.
 * A search is running.
+
+The longest sweep that the buffer allows is ``N`` = 4,032 chips (``Nc`` = 64 and ``M`` = 63), from
+``S_r`` = 0 with up to 6 sweeps.
 
 Throughput
 ~~~~~~~~~~
@@ -322,16 +341,17 @@ a late slip as +1 and an early slip as -1. It restarts at 0 when the finger is a
 Combiner and indicator
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The participating fingers are those that are enabled and have reached their start beat. The combiner has
-an expected parity ``e``, which is 0 when the combiner is enabled. When at least one finger participates
-and every participating finger has held product ``e`` valid, the combiner sums ``prod_d``, ``prod_q`` and
-``pe`` over them into ``sum_d``, ``sum_q`` and ``sum_e``, clears those valid bits and inverts ``e``. The
-soft symbol is::
+The participating fingers are those that are enabled and have started. A finger joins two cycles after it
+takes its start beat, in step with the products of its first chip, and leaves at the edge that stops or
+re-arms it. The combiner has an expected parity ``e``. When at least one finger participates and every
+participating finger holds a valid product of parity ``e``, the combiner releases them. It sums ``prod_d``,
+``prod_q`` and ``pe`` over them into ``sum_d``, ``sum_q`` and ``sum_e``, clears those valid bits and
+inverts ``e``. The soft symbol is::
 
    soft = sat6s((sum_d + (shift ? 1 << (shift - 1) : 0)) >>> shift)
 
-which rounds half up and saturates to -32 and 31. ``shift`` is the 5-bit combiner shift. While the
-combiner is disabled it takes nothing from the fingers, and their held products wait.
+which rounds half up and saturates to -32 and 31. ``shift`` is the 5-bit combiner shift that is set when
+the symbol is released.
 
 Over each indicator period of ``ind_period`` combined symbols (1 to 16) the combiner sums ``SQ``, the
 ``sum_q`` values, and ``SE``, the ``sum_e`` values. At the end of the period it decides::
@@ -339,8 +359,17 @@ Over each indicator period of ``ind_period`` combined symbols (1 to 16) the comb
    ind = (SQ >= ((ind_thresh * SE) >> 8))
 
 with ``SQ`` signed and ``ind_thresh`` a 12-bit unsigned value. The sums are exact, with no overflow at any
-stage. The decision goes out with ``east_ind_valid`` for one cycle. The period and its sums restart when
-the combiner is enabled.
+stage. The decision goes out with ``east_ind_valid`` for one cycle.
+
+The combiner restarts only when its enable goes from 0 to 1. ``e`` then returns to 0 and a new indicator
+period begins, and a partial period from before is dropped. A write of ``COMBINER_CTRL`` with the enable
+already set changes only the shift, from the next release. While the enable is 0 the combiner releases
+nothing, but the fingers go on dumping. Each new symbol overwrites the held product of its parity and
+leaves its valid bit set. Symbols released before the enable fell still leave the east port.
+
+If the enable rises after the fingers have dumped symbols, the combiner at once releases whatever they hold
+for parity 0 and then for parity 1. Those products can be of different symbols or out of order, so you
+enable the combiner before the latest finger's first symbol ends, as the interface description shows.
 
 Pipeline and latency
 --------------------
@@ -360,16 +389,19 @@ east port as follows.
      - West input register
      - west edge
    * - 2
-     - On-time despread and accumulate
+     - On-time despread
      - finger
    * - 3
-     - Symbol dump
+     - Weight multiply of the chip by the pilot filter value ``Fp``
      - finger
-   * - 4, 5
-     - Weight multiply in two stages, then hold
+   * - 4
+     - Accumulate with the Walsh signs, symbol dump and hold
      - finger
+   * - 5
+     - Release and sum of fingers 0 and 1 and of fingers 2 and 3
+     - combiner
    * - 6
-     - Release and sum over the fingers
+     - Sum of the two pairs
      - combiner
    * - 7
      - Round and saturate
@@ -378,6 +410,10 @@ east port as follows.
      - East output register
      - east edge
 
+A finger weights each chip as it arrives, with the filter value of the chip's symbol, so that its held
+products are complete one cycle after the last chip. The sums over a symbol equal ``prod_d`` and
+``prod_q`` as defined above.
+
 The latency is 8 core cycles for every symbol whose last dump comes while the combiner is enabled, for
 beats at any spacing down to one a cycle, at either phase and across slips. The limit is 10 cycles, which
 leaves two cycles for wire stages across the die if placement needs them. The latency must stay fixed,
@@ -385,8 +421,8 @@ because the Viterbi decoder and the slot timer count on it.
 
 In the searcher, lane ``l`` reads entry ``4k + l`` in cycle ``r`` and writes it back at the end of cycle
 ``r+3``, so the new value is visible to a read in cycle ``r+4``. The four cycles hold the read register,
-the coherent add, the magnitude and the energy add. The same entry returns every PASS_CYCLES cycles, at
-least 6 at ENTRIES = 24, so no forwarding is needed. The register file port nets keep the names
+the coherent add, the magnitude and the energy add. The same entry returns every PASS_CYCLES cycles, which
+is more than these four, so no forwarding is needed. The register file port nets keep the names
 ``rf_rd_data_<l>`` and ``rf_wr_data_<l>`` in ``srch_core``, so that the worst setup slack of each port can be
 reported at the slow corner.
 
@@ -441,12 +477,16 @@ Clocks, resets and modes
 The clocks are asynchronous in both modes. Uncertainty is 27 ps for setup and 8 ps for hold, with 5%
 early and late derates on cells and nets. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF.
 
-Every flop is reset synchronously, because the ASAP7 scan flop has no asynchronous reset. Pure datapath
-registers whose contents a reset valid bit qualifies take no reset. ``core_rst_n`` is asynchronous at the
-port and enters a two-stage synchronizer in the core domain. ``fabric_rst_n`` is the bus HRESETn,
-synchronous to ``fabric_clk``, so the fabric flops take it directly and leave reset on the same edge as the
-bus master. Each domain sees the other's reset through a two-stage synchronizer. Every clock gate's
-enable is ORed with its domain's reset, so gated flops receive a clock edge while the reset is asserted.
+Every control flop is reset synchronously, because the ASAP7 scan flop has no asynchronous reset. Pure
+datapath registers whose contents a reset valid bit qualifies take no reset, and neither do the
+synchronizer stages and the fabric's edge detectors. ``core_rst_n`` is asynchronous at the port and enters
+a two-stage synchronizer in the core domain. The fabric sees the core's synchronized reset through a
+two-stage synchronizer of its own. ``fabric_rst_n`` is the bus HRESETn, synchronous to ``fabric_clk``, so
+the fabric flops take it directly and leave reset on the same edge as the bus master. The core sees it
+through one ``fabric_clk`` register and then a two-stage synchronizer. The register is needed because the
+port's input delay of 1,250 ps is more than the 888 ps allowed for a path between the clocks, so the
+crossing must start at a flop. Every clock gate's enable is ORed with its domain's reset, so gated flops
+receive a clock edge while the reset is asserted.
 The SRAM wrappers gate with the chip enable alone, because a macro has no reset state. What each reset
 does and its minimum length are given in the interface description.
 
@@ -466,10 +506,10 @@ No chain ends on the first stage of a synchronizer.
 Floorplan
 ---------
 
-The die is 2:1 with its long side west to east, at 53% utilization at floorplan. The outline below rests
-on the cell estimate and is an estimate until the first synthesis fixes it, because the floorplan script
-sizes the die from the synthesized cell and macro area. Coordinates are in um from the south-west corner
-of a 184 x 92 um die.
+The die is 2:1 with its long side west to east, at 53% utilization at floorplan. The floorplan script
+sizes the die from the synthesized cell and macro area (see Area and outline). The regions below are
+those of the plan, drawn from the cell estimate on a die of 184 x 92 um, with coordinates in um from its
+south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +655,7 @@ Macro power
 
 The macro models give 1.345 pJ for each clock edge and 0.13 mW of leakage. An ungated macro would use
 about 3.0 mW at 1.125 GHz, so each wrapper gates the clock with the chip enable. During a search a sample
-bank is read twice in every pass of 8 cycles, about 0.9 mW with leakage, under the 2.0 mW assumed. A
+bank is read twice in every pass of 6 cycles, about 1.1 mW with leakage, under the 2.0 mW assumed. A
 result bank is written twice at the end of each pilot and read only by the bus, so leakage dominates under
 the 0.5 mW assumed. Both figures are estimates, because they rest on typical-only models.
 
@@ -722,10 +762,8 @@ estimates, because they rest on the typical-only models.
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The macros take 2,985 um2 (4 x 702.2 and 2 x 87.8). The cell estimate of about 42,500 cells at an average
-of 0.141 um2 gives 6,000 um2. At 53% utilization the core is 16,950 um2, which at 2:1 is about 184 x 92 um.
-At the planned size of about 50,000 cells it would be 7,060 um2 of cells and about 195 x 97 um.
-Both outlines are estimates until the first synthesis.
+The macros take 2,984 um2 (4 x 702.2 and 2 x 87.8). The plan estimated about 42,500 cells, 6,000 um2 at
+an average of 0.141 um2, and set the block's size at about 50,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -756,9 +794,10 @@ Both outlines are estimates until the first synthesis.
    * - Total
      - about 42,500
 
-The count is taken at the first synthesis. ENTRIES is then set within 24 to 40 to come nearest 50,000
-cells, because the register file, window and lanes grow with it. If no setting reaches that figure, this
-specification states the corrected size.
+The first synthesis, at ENTRIES = 32, gave 68,956 cells, far above the planned 50,000. Only the register
+file and the window grow with ENTRIES, so even the smallest allowed value stays far above the plan.
+ENTRIES is set to 24, the allowed value nearest the plan, and the planned size is corrected to the
+measured one below.
 
 Measured
 ~~~~~~~~
@@ -770,9 +809,24 @@ Measured
    * - Figure
      - Planned
      - Measured
-   * - Cell count after the first synthesis
-     - about 42,500
-     - not yet measured
    * - ENTRIES
      - 32
-     - not yet measured
+     - 24
+   * - Cells at ENTRIES = 32, first synthesis
+     - about 50,000
+     - 68,956
+   * - Standard-cell area at ENTRIES = 32
+     - about 7,060 um2
+     - 8,747 um2
+   * - Macro area
+     - 2,984 um2
+     - 2,984 um2
+   * - Cell and macro area at ENTRIES = 32
+     - about 10,040 um2
+     - 11,732 um2
+   * - Die at ENTRIES = 32, 53% utilization
+     - about 195 x 97 um
+     - 213.84 x 106.92 um
+   * - Cells at ENTRIES = 24
+     - 
+     - see the run table in ``runs/``
