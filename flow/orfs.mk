@@ -16,7 +16,8 @@ ORFS = $(MAKE) -C $(FLOW_PROJECT) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: flow-synth flow-floorplan flow-place-gp flow-check-floorplan flow-rf-slack flow-clean
+.PHONY: flow-synth flow-floorplan flow-place-gp flow-cts flow-grt flow-route flow-final flow-gds \
+  flow-check-floorplan flow-rf-slack flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -27,6 +28,26 @@ flow-floorplan:
 flow-place-gp:
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 
+# Detailed placement, clock tree and timing repair
+flow-cts:
+	$(ORFS) $(FLOW_RESULTS)/4_cts.odb
+
+# Global route, judged before detailed routing
+flow-grt:
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+
+# Detailed route and filler cells
+flow-route:
+	$(ORFS) $(FLOW_RESULTS)/5_route.odb
+
+# Metal fill, final database, netlist and reports
+flow-final:
+	$(ORFS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v
+
+# Stream out the layout
+flow-gds:
+	$(ORFS) $(FLOW_RESULTS)/6_final.gds
+
 flow-check-floorplan: flow-place-gp
 	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl
 
@@ -35,3 +56,8 @@ flow-rf-slack: flow-place-gp
 
 flow-clean:
 	$(ORFS) clean_all
+
+# The floorplan check on a spoiled copy of the placed database, which must fail
+flow-check-floorplan-spoiled: flow-place-gp
+	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/tests/cases/spoil_placement.tcl
+	! $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl CHECK_ODB=$(FLOW_RESULTS)/spoiled_3_3_place_gp.odb

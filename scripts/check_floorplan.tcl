@@ -83,6 +83,35 @@ foreach inst $result_banks {
 result result_banks [expr {$result_orientations eq {R0 R0} && $east}] \
   "orientations $result_orientations, [expr {$east ? "in" : "not in"}] the east strip"
 
+# Check that every macro is legal
+# A macro must lie inside the core, overlap no other macro, be fixed, and sit on the manufacturing grid.
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set illegal {}
+set macros [concat $sample_banks $result_banks]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend illegal "$name outside the core"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend illegal "$name is [$inst getPlacementStatus]"
+  }
+  if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    lappend illegal "$name off the grid"
+  }
+  foreach other $macros {
+    if {$other eq $inst || [$other getName] <= $name} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      lappend illegal "$name overlaps [$other getName]"
+    }
+  }
+}
+result macro_legality [expr {[llength $illegal] == 0}] "[llength $macros] macros, faults: {$illegal}"
+
 # Check the halos and the channel blockages
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set missing {}

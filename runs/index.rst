@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is one implementation run of the whole design at full size. Setup figures are at the slow
+corner (SS, 0.63 V, 100 C) with 27 ps of uncertainty and 5% derates; after global placement they use
+placement parasitics and ideal clocks. "Flow mode" leaves ``scan_en`` free with a half-period input
+delay, as the implementation flow sees it; "func" holds it at 0, as sign-off's functional mode does.
+Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC count
+     - Cells
+     - Area (um2)
+     - Record
+   * - trial-32
+     - ENTRIES 32, fabric reset from the port
+     - global placement
+     - -535.3 flow mode, +3.6 func
+     - -756.5 flow mode
+     - not timed
+     - 0 (trial global route)
+     - not routed
+     - 68,956 (synthesis)
+     - 8,747 (synthesis)
+     - :doc:`trial-32`
+   * - trial-24
+     - ENTRIES 24, fabric reset registered, toggle interrupts
+     - global placement
+     - -25.2 flow mode, +1.9 func
+     - -1,266.2 flow mode, 0 func
+     - not timed
+     - not measured
+     - not routed
+     - 63,770 placed (65,901 synthesis)
+     - 8,841 placed
+     - :doc:`trial-24`
