@@ -980,6 +980,7 @@ module mangrove_srch_tb;
     longint capture_stream_start = 0;
 
     task automatic start_capture();
+      logic [31:0] status;
       if (west_remaining > 0)
         west_stop();
       reg_write(A_CONTROL, 32'h2);
@@ -989,6 +990,15 @@ module mangrove_srch_tb;
       capture_done_expected = 1'b0;
       capture_stream_start = stream_index;
       beat_edge.delete();
+
+      // Check the restart while the stream is stopped, so that no beat can fill the buffer meanwhile
+      reg_read(A_CORE_STATUS, status);
+      if (status[1] !== 1'b1 || status[2] !== 1'b0)
+        fail($sformatf("capture start: CORE_STATUS 0x%08h, expected capture busy set and capture done clear", status));
+      reg_check(A_BEAT_COUNT, 32'h0, 32'hFFFF_FFFF, "capture start");
+      reg_read(A_STATUS, status);
+      if (status[3] !== 1'b0)
+        fail($sformatf("capture start: STATUS 0x%08h still shows capture done", status));
     endtask
 
     task automatic wait_capture_done(input string label);
@@ -1108,6 +1118,7 @@ module mangrove_srch_tb;
       if (rx_active) begin
         rx.set_finger(f, cfg);
         note_model_outputs(1'b0);
+        slip_last[f] = rx.slip_count(f);
       end
     endtask
 
@@ -1172,6 +1183,17 @@ module mangrove_srch_tb;
         fail($sformatf("%s: finger %0d running reads %0b, expected %0b", label, f, word[0], running));
       if (rx_active && slip != rx.slip_count(f))
         fail($sformatf("%s: finger %0d slip count %0d, model %0d", label, f, slip, rx.slip_count(f)));
+    endtask
+
+    // Every finger has slipped both ways since the counts were taken
+    task automatic check_slips_both_ways(input int early_before [4], input int late_before [4], input string label);
+      for (int f = 0; f < 4; f++) begin
+        note($sformatf("%s: finger %0d slipped %0d early and %0d late, net %0d", label, f, slip_early[f] - early_before[f],
+                       slip_late[f] - late_before[f], rx.slip_count(f)));
+        if (slip_early[f] == early_before[f] || slip_late[f] == late_before[f])
+          fail($sformatf("%s: finger %0d slipped %0d early and %0d late, both are needed", label, f,
+                         slip_early[f] - early_before[f], slip_late[f] - late_before[f]));
+      end
     endtask
 
     // ------------------------------------------------------------------
@@ -1371,9 +1393,12 @@ module mangrove_srch_tb;
         cfg.nbr_phase[j] = neighbor_phase(offset[j], capture_stream_start, 0);
       run_search(cfg, "raw Nc 512 M 1 two sweeps");
 
+      // Give every pilot its own phase, so that a result word from the wrong neighbor entry differs
+      for (int j = pilots; j < 32; j++)
+        offset[j] = ((3 + 17 * j) * 64) % 32768;
       cfg = make_search(1, 0, 3, 1, 32);
       for (int j = 0; j < 32; j++)
-        cfg.nbr_phase[j] = neighbor_phase(offset[j % pilots], capture_stream_start, 1);
+        cfg.nbr_phase[j] = neighbor_phase(offset[j], capture_stream_start, 1);
       run_search(cfg, "raw all result words");
     endtask
 
@@ -1397,9 +1422,38 @@ module mangrove_srch_tb;
       west_stop();
     endtask
 
+    // Arm all four fingers with tracking on, from a common symbol, and run them at every beat spacing
+    task automatic tracking_round(input longint to_stream, input int delays [4], input int thresholds [4],
+                                  input string label);
+      finger_cfg_t finger;
+      longint start;
+      int latest;
+      latest = 0;
+      for (int f = 0; f < 4; f++)
+        if (delays[f] > latest)
+          latest = delays[f];
+      start = symbol_start_beat(latest, to_stream, 64) - (longint'(latest) >>> 1);
+      set_combiner(1'b0, 12, 2, 90);
+      for (int f = 0; f < 4; f++) begin
+        finger = finger_on_path(delays[f], SERVING, start + (longint'(delays[f]) >>> 1), to_stream, 3, 40, 1'b1, f,
+                                thresholds[f]);
+        arm_finger(f, finger);
+        check_finger_status(f, 1'b0, $sformatf("%s, armed", label));
+      end
+      combine_when_started(12, 2, 90);
+      latency_segments(label, 2, 10);
+      check_drained(label);
+      for (int f = 0; f < 4; f++)
+        check_finger_status(f, 1'b1, label);
+    endtask
+
     task automatic test_latency();
       finger_cfg_t finger;
       longint to_stream;
+      int delays [4];
+      int thresholds [4];
+      int early_before [4];
+      int late_before [4];
       u_src.clear();
       u_src.noise_sigma = 0.6;
       u_src.add_path(0, 20, SERVING, 1.6, 1.2, 3, 0.8, 40, 2, 0.3);
@@ -1437,6 +1491,38 @@ module mangrove_srch_tb;
       check_drained("latency second part");
       for (int f = 0; f < 3; f++)
         check_finger_status(f, 1'b1, "latency second part");
+
+      // Every finger tracking. Fingers at 19 and 32 start half a chip early on the paths at 20 and 33
+      // and slip late first, those at 35 and 48 start a chip late and slip early first.
+      for (int f = 0; f < 3; f++)
+        disable_finger(f);
+      delays = '{19, 35, 32, 48};
+      thresholds = '{40, 24, 100, 0};
+      early_before = slip_early;
+      late_before = slip_late;
+      tracking_round(to_stream, delays, thresholds, "every finger tracking");
+      check_slips_both_ways(early_before, late_before, "every finger tracking");
+
+      // Arm every finger again while it runs, so that each loop restarts in the middle of a symbol
+      early_before = slip_early;
+      late_before = slip_late;
+      tracking_round(to_stream, delays, thresholds, "every finger armed again while running");
+      check_slips_both_ways(early_before, late_before, "every finger armed again while running");
+
+      // On a silent stream every metric is 0, so a threshold of 0 slips early at every symbol
+      u_src.clear();
+      u_src.noise_sigma = 0.0;
+      thresholds = '{0, 0, 0, 0};
+      early_before = slip_early;
+      late_before = slip_late;
+      tracking_round(to_stream, delays, thresholds, "silent stream");
+      for (int f = 0; f < 4; f++) begin
+        note($sformatf("silent stream: finger %0d slipped %0d early and %0d late", f, slip_early[f] - early_before[f],
+                       slip_late[f] - late_before[f]));
+        if (slip_late[f] != late_before[f] || slip_early[f] - early_before[f] < 12)
+          fail($sformatf("silent stream: the model slipped finger %0d %0d early and %0d late, expected early at every symbol",
+                         f, slip_early[f] - early_before[f], slip_late[f] - late_before[f]));
+      end
       note($sformatf("%0d symbols, latency %0d..%0d cycles", sym_checked, latency_best, latency_worst));
       if (sym_checked < 50)
         fail($sformatf("latency run checked only %0d symbols", sym_checked));
@@ -1889,9 +1975,13 @@ module mangrove_srch_tb;
 
     finger_cfg_t traffic_fingers [4];
 
-    // Capture a slot, start two fingers, the combiner and a long search, and keep the stream running
-    task automatic traffic_start(input string label, input int coh_sel, input int dumps);
+    // Capture a slot, start two fingers (or four tracking ones), the combiner and a long search, and
+    // keep the stream running
+    task automatic traffic_start(input string label, input int coh_sel, input int dumps, input bit every_finger);
       search_cfg_t cfg;
+      int delays [4];
+      int thresholds [4];
+      longint start;
       u_src.clear();
       u_src.noise_sigma = 0.9;
       u_src.add_path(0, 12, SERVING, 1.3, 1.0, 9, 0.8, 21, 2, 0.6);
@@ -1899,12 +1989,25 @@ module mangrove_srch_tb;
       u_src.add_path(1, 70, 90 * 64, 1.0, 0.0, 0, 0.0, 0, 1, 0.2);
       start_capture();
       set_combiner(1'b0, 11, 1, 100);
-      traffic_fingers[0] = finger_on_path(12, SERVING, symbol_start_beat(41, capture_stream_start, 64) - 14,
-                                          capture_stream_start, 9, 21, 1'b1, 1, 200);
-      traffic_fingers[1] = finger_on_path(41, SERVING, symbol_start_beat(41, capture_stream_start, 64),
-                                          capture_stream_start, 9, 21, 1'b0, 2, 0);
-      arm_finger(0, traffic_fingers[0]);
-      arm_finger(1, traffic_fingers[1]);
+      if (every_finger) begin
+        // Start each finger half a chip early or a chip late on the path at 12 or 41, so that its net
+        // slip count leaves 0 with its first slip and stays away from it while the finger dithers
+        delays = '{11, 43, 14, 40};
+        thresholds = '{30, 20, 25, 35};
+        start = symbol_start_beat(43, capture_stream_start, 64) - 21;
+        for (int f = 0; f < 4; f++) begin
+          traffic_fingers[f] = finger_on_path(delays[f], SERVING, start + (longint'(delays[f]) >>> 1),
+                                              capture_stream_start, 9, 21, 1'b1, f, thresholds[f]);
+          arm_finger(f, traffic_fingers[f]);
+        end
+      end else begin
+        traffic_fingers[0] = finger_on_path(12, SERVING, symbol_start_beat(41, capture_stream_start, 64) - 14,
+                                            capture_stream_start, 9, 21, 1'b1, 1, 200);
+        traffic_fingers[1] = finger_on_path(41, SERVING, symbol_start_beat(41, capture_stream_start, 64),
+                                            capture_stream_start, 9, 21, 1'b0, 2, 0);
+        arm_finger(0, traffic_fingers[0]);
+        arm_finger(1, traffic_fingers[1]);
+      end
       combine_when_started(11, 1, 100);
       west_go(64'd1 << 40, 0, 0);
       wait_capture_done(label);
@@ -1928,7 +2031,7 @@ module mangrove_srch_tb;
       model_restart();
 
       // Integrate 1024 chips, because over 128 the weaker path at 41 half chips often came out strongest
-      traffic_start(label, 1, 8);
+      traffic_start(label, 1, 8, 1'b0);
       finish_search(label);
       expect_peak(0, 12, 13, label);
       core_wait(600);
@@ -2009,7 +2112,7 @@ module mangrove_srch_tb;
       bit error;
       bit aborted;
       model_restart();
-      traffic_start(label, 3, 2);
+      traffic_start(label, 3, 2, 1'b0);
       core_wait(300);
       background_on = 1'b1;
       fork
@@ -2041,7 +2144,7 @@ module mangrove_srch_tb;
       logic [31:0] data;
       bit error;
       bit aborted;
-      traffic_start(label, 3, 2);
+      traffic_start(label, 3, 2, 1'b0);
       core_wait(300);
       background_on = 1'b1;
       fork
@@ -2075,14 +2178,24 @@ module mangrove_srch_tb;
     task automatic test_reset_random();
       logic [31:0] data;
 
-      // Every unit busy, then disabled and holding its state, then reset
+      // Every unit busy, then disabled and holding its state, then reset. Each finger has slipped, so its
+      // slip count must read 0 only because the reset cleared it.
       model_restart();
-      traffic_start("disabled units", 3, 2);
+      traffic_start("disabled units", 3, 2, 1'b1);
       core_wait(400);
       west_stop();
-      for (int f = 0; f < 2; f++)
+      for (int f = 0; f < 4; f++) begin
+        check_finger_status(f, 1'b1, "disabled units, running");
+        if (rx.slip_count(f) == 0)
+          fail($sformatf("disabled units: finger %0d has a net slip count of 0 before the reset", f));
+      end
+      for (int f = 0; f < 4; f++)
         disable_finger(f);
       set_combiner(1'b0, 11, 1, 100);
+      for (int f = 0; f < 4; f++)
+        check_finger_status(f, 1'b0, "disabled units, stopped");
+      note($sformatf("net slip counts %0d, %0d, %0d and %0d held by the disabled fingers", rx.slip_count(0),
+                     rx.slip_count(1), rx.slip_count(2), rx.slip_count(3)));
       core_wait(50);
       note("core reset with the fingers and combiner disabled, holding state, and a search running");
       core_reset(1'b0);
@@ -2243,6 +2356,20 @@ module mangrove_srch_tb;
       for (int j = 0; j < 2; j++)
         cfg.nbr_phase[j] = neighbor_phase(((5 + 41 * j) * 64) % 32768, capture_stream_start, 10);
       run_search(cfg, "search after the refusals");
+
+      // A capture that follows a complete one clears capture done until the buffer is full again
+      start_capture();
+      west_go(4096, 0, 0);
+      core_wait(300);
+      refuse_search(cfg, "search during a capture that follows a complete one");
+      reg_read(A_CORE_STATUS, data);
+      if (data[1] !== 1'b1 || data[2] !== 1'b0 || data[3] !== 1'b1)
+        fail($sformatf("CORE_STATUS 0x%08h during the second capture after a refused start", data));
+      wait_capture_done("second capture");
+      west_wait_done(100);
+      for (int j = 0; j < 2; j++)
+        cfg.nbr_phase[j] = neighbor_phase(((5 + 41 * j) * 64) % 32768, capture_stream_start, 10);
+      run_search(cfg, "search of the second capture");
     endtask
 
     // ------------------------------------------------------------------
