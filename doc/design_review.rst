@@ -143,10 +143,12 @@ testbench run or layout check that shows it.
        starts at a flop. The minimum length of ``fabric_rst_n`` is derived through that register.
      - placed timing at SS, fabric_reset
    * - R18
-     - A start accepted within about three fabric cycles after a search ended cleared the done level
-       before the fabric had sampled it, so the search-done interrupt was lost. A capture start right
-       after a capture completed lost its interrupt the same way.
-     - high
+     - The done interrupts were raised from done levels that an accepted start cleared. The interrupt
+       then depended on the level staying high longer than one fabric period. This was found by reading
+       the RTL; the errors run's back-to-back starts (eight spacings) did not lose an interrupt on that
+       design either, because the registered start path keeps the level high for about four core cycles.
+     - low
      - Each search end and capture completion flips a toggle in the core. The fabric sets the interrupt on
-       any change of the synchronized toggle, and ignores changes while it sees the core in reset.
-     - errors, reset_random
+       any change of the synchronized toggle, and ignores changes while it sees the core in reset, so no
+       pulse width is assumed.
+     - errors (back-to-back starts), reset_random

@@ -2599,6 +2599,48 @@ module mangrove_srch_tb;
                      second_bank));
       finish_search("second search");
 
+      // Repeat a start until it is taken right after a search ends
+      // The accepted start lands within one access of the end, so the done interrupt of the search
+      // before it must still be raised. Each trial spaces its attempts differently, so that the
+      // accepted one lands at a different distance from the end.
+      cfg = make_search(0, 3, 7, 2, 1);
+      cfg.nbr_phase[0] = neighbor_phase(12 * 64, capture_stream_start, 0);
+      for (int trial = 0; trial < 8; trial++) begin
+        bit start_error;
+        bit start_aborted;
+        int attempts;
+        if (trial == 0)
+          launch_search_checked(cfg, "back-to-back search");
+        attempts = 0;
+        do begin
+          u_ahb.wait_cycles(trial);
+          bus(A_CONTROL, 1'b1, 3'd2, 32'h1, data, start_error, start_aborted);
+          attempts++;
+          if (start_error)
+            config_error_expected = 1'b1;
+        end while ((start_error || start_aborted) && attempts < 2000);
+        if (start_error || start_aborted) begin
+          fail("back-to-back start never accepted");
+          break;
+        end
+        reg_read(A_IRQ_STATUS, data);
+        if (data[0] !== 1'b1)
+          fail($sformatf("back-to-back start %0d after %0d refusals: the done interrupt of the search before it is lost (IRQ_STATUS 0x%08h)",
+                         trial, attempts - 1, data));
+        reg_write(A_IRQ_STATUS, 32'h1);
+        reg_read(A_STATUS, data);
+        if (data[0] !== 1'b1)
+          fail($sformatf("back-to-back search %0d ended before its interrupt was cleared", trial + 1));
+        config_error_expected = 1'b0;
+        search_count++;
+        readable_bank = 1 - readable_bank;
+        check_results($sformatf("back-to-back search %0d", trial));
+        search(capture_buf, cfg, expected_result);
+        note($sformatf("back-to-back start %0d taken after %0d refusals, the previous done interrupt kept", trial,
+                       attempts - 1));
+      end
+      finish_search("back-to-back search");
+
       // Core-domain accesses while the core is held in reset
       core_rst_n = 1'b0;
       core_reset_asserted();
