@@ -33,7 +33,7 @@ check-floorplan: flow-check-floorplan
 rf-slack: flow-rf-slack
 
 # Everything that continuous integration runs
-ci: bench mutants place early check-floorplan
+ci: bench coverage mutants place early check-floorplan
 
 clean:
 	rm -rf build/flow build/signoff

@@ -1400,6 +1400,16 @@ module mangrove_srch_tb;
       for (int j = 0; j < 32; j++)
         cfg.nbr_phase[j] = neighbor_phase(offset[j], capture_stream_start, 1);
       run_search(cfg, "raw all result words");
+
+      // Start the PN around the inserted zero, directly and after a sweep's pull-back
+      cfg = make_search(2, 0, 2, 2, 6);
+      cfg.nbr_phase[0] = 32752;
+      cfg.nbr_phase[1] = 32753;
+      cfg.nbr_phase[2] = 32754;
+      cfg.nbr_phase[3] = 32753 + (entries / 2) % 16;
+      cfg.nbr_phase[4] = 0;
+      cfg.nbr_phase[5] = (entries / 2) % 16 - 1;
+      run_search(cfg, "raw PN starts around the inserted zero");
     endtask
 
     // ------------------------------------------------------------------

@@ -46,8 +46,9 @@ to outlive it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design and the twelve bench runs, mutants, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check. About 16 minutes on 8 cores. |
+| `make ci` | The test command: lock, design and the twelve bench runs, coverage, mutants, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check. About 16 minutes on 8 cores. |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make coverage` | Line and branch coverage of the bench |
 | `make mutants` | The mutant check of the bench |
 | `make place` | Synthesis, floorplan, power grid, scan swap and stitch, global placement (ORFS on asap7) |
 | `make early` | `signoff run --early` on the placed database |
@@ -76,7 +77,14 @@ to outlive it.
   LVS figure exists yet.
 - The project's own checks that need a netlist with scan (scan shift through every chain, a
   four-state run with no unknown control output after reset) are not written yet.
-- Coverage is not yet in CI. The searcher's 14-bit coherent and 18-bit energy saturation cannot be
-  reached by any input (the specification derives why), so its lines will need exclusions.
+- Coverage (in CI) is 99.5% of lines and 97.7% of branches. The searcher's 14-bit coherent and
+  18-bit energy saturation cannot be reached by any input (the specification derives why), and
+  those branches stay uncovered.
+- Three mutants survive the bench, and the mutant check passes its bars with them (29 of 30 and
+  18 of 20): a fabric reset that the core never sees (the interface allows an access caught by a
+  fabric reset to be performed once or not at all, so no port shows the difference); bit 4 of the
+  sequencer's jump pilot counter stuck at 0 (the counter only stops the jump unit after the last
+  pilot, so only unused jumps change); and the second window row's fill condition inverted (the SRAM
+  holds its read data, so the load register still takes the right row before the swap).
 - The size is about 66,000 cells against the 50,000 of the estimate; the specification records the
   correction.
