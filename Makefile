@@ -2,6 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/mangrove_srch.toml
 include flow/orfs.mk
+include scripts/own_checks.mk
 
 PLACED := $(FLOW_RESULTS)/3_3_place_gp.odb
 
@@ -33,7 +34,7 @@ check-floorplan: flow-check-floorplan
 rf-slack: flow-rf-slack
 
 # Everything that continuous integration runs
-ci: bench coverage mutants place early check-floorplan
+ci: bench coverage mutants place early check-floorplan xcheck scan-shift vt-share
 
 clean:
 	rm -rf build/flow build/signoff

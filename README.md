@@ -46,7 +46,7 @@ to outlive it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design and the twelve bench runs, coverage, mutants, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check. About 16 minutes on 8 cores. |
+| `make ci` | The test command: lock, design and the twelve bench runs, coverage, mutants, the flow through global placement, early sign-off on the placed database, the floorplan and scan check, the four-state run, the scan shift and the SLVT share. About 20 minutes on 8 cores. |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make coverage` | Line and branch coverage of the bench |
 | `make mutants` | The mutant check of the bench |
@@ -55,6 +55,10 @@ to outlive it.
 | `make check-floorplan` | Utilization, outline, macros, halos, channel blockages, pin sides, scan chains and layers on the placed database |
 | `make flow-check-floorplan-spoiled` | The same check on a spoiled copy of the database, which must fail |
 | `make rf-slack` | Worst setup slack of each register-file port at the slow corner |
+| `make scan-shift` | Shifts a pattern through each of the eight chains of the placed netlist (DB_STAGE=6_final for the routed one) and checks every stage's order |
+| `make xcheck` | Four-state Icarus run of the RTL: no control output unknown after the resets |
+| `make vt-share` | SLVT share of the standard cells, at most 35% |
+| `make own-checks-failing` | Each of the three checks above on a bad input, which must fail |
 
 ## Layout of the repository
 
@@ -75,8 +79,6 @@ to outlive it.
 
 - Clock tree, routing, GDS and the full sign-off run have not been done. No hold, IR drop, DRC or
   LVS figure exists yet.
-- The project's own checks that need a netlist with scan (scan shift through every chain, a
-  four-state run with no unknown control output after reset) are not written yet.
 - Coverage (in CI) is 99.5% of lines and 97.7% of branches. The searcher's 14-bit coherent and
   18-bit energy saturation cannot be reached by any input (the specification derives why), and
   those branches stay uncovered.
