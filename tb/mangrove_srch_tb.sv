@@ -91,6 +91,25 @@ module mangrove_srch_tb;
   logic [7:0]  scan_out;
   logic        west_valid = 1'b0;
   logic [15:0] west_data = 16'h0000;
+
+  // Port drivers
+  // The bench's procedures run in a class, and Verilator does not evaluate the logic behind a port
+  // again after a write from there (a netlist has input buffers and reset gates on these paths).
+  // The procedures raise ports_written after each change, and this process copies the values onto
+  // the ports, which does trigger that logic.
+  logic        core_rst_n_pin = 1'b0;
+  logic        fabric_rst_n_pin = 1'b0;
+  logic        west_valid_pin = 1'b0;
+  logic [15:0] west_data_pin = 16'h0000;
+
+  event        ports_written;
+
+  always @(ports_written) begin
+    core_rst_n_pin = core_rst_n;
+    fabric_rst_n_pin = fabric_rst_n;
+    west_valid_pin = west_valid;
+    west_data_pin = west_data;
+  end
   logic        east_sym_valid;
   logic [5:0]  east_sym;
   logic        east_ind_valid;
@@ -113,14 +132,14 @@ module mangrove_srch_tb;
   mangrove_srch dut (
     .core_clk       (core_clk),
     .fabric_clk     (fabric_clk),
-    .core_rst_n     (core_rst_n),
-    .fabric_rst_n   (fabric_rst_n),
+    .core_rst_n     (core_rst_n_pin),
+    .fabric_rst_n   (fabric_rst_n_pin),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
-    .west_valid     (west_valid),
-    .west_data      (west_data),
+    .west_valid     (west_valid_pin),
+    .west_data      (west_data_pin),
     .east_sym_valid (east_sym_valid),
     .east_sym       (east_sym),
     .east_ind_valid (east_ind_valid),
@@ -310,6 +329,7 @@ module mangrove_srch_tb;
       if (west_mode == WEST_RANDOM) begin
         west_valid = (junk[40 +: 4] % 4'(west_random_density)) == 0;
         west_data = junk[15:0];
+        -> ports_written;
         return;
       end
       if (west_remaining > 0 && west_gap_left == 0) begin
@@ -318,11 +338,13 @@ module mangrove_srch_tb;
         west_remaining--;
         west_valid = 1'b1;
         west_data = data;
+        -> ports_written;
         accept_beat(data);
         west_gap_left = rand_range(west_gap_min, west_gap_max);
       end else begin
         west_valid = 1'b0;
         west_data = junk[15:0];
+        -> ports_written;
         if (west_gap_left > 0)
           west_gap_left--;
       end
@@ -664,6 +686,7 @@ module mangrove_srch_tb;
         #((0.05 + 0.9 * rand_real()) * core_period_ns * 1ns);
       end
       core_rst_n = 1'b0;
+      -> ports_written;
       core_reset_asserted();
       #(length_ns * 1ns - 2.0 * core_period_ns * 1ns);
       if (west_mode == WEST_RANDOM) begin
@@ -679,6 +702,7 @@ module mangrove_srch_tb;
       if (!aligned_release)
         #(0.05 * rand_real() * 1ns);
       core_rst_n = 1'b1;
+      -> ports_written;
     endtask
 
     // Assert fabric_rst_n after a fabric edge for its minimum length
@@ -691,6 +715,7 @@ module mangrove_srch_tb;
     task automatic fabric_reset_now();
       int edges;
       fabric_rst_n = 1'b0;
+      -> ports_written;
       fabric_reset_asserted();
       edges = 0;
       while (edges < FABRIC_RESET_EDGES) begin
@@ -702,6 +727,7 @@ module mangrove_srch_tb;
       end
       #(u_ahb.drive_delay_ns * 1ns - 0.3ns);
       fabric_rst_n = 1'b1;
+      -> ports_written;
     endtask
 
     // Both resets together
@@ -1216,11 +1242,14 @@ module mangrove_srch_tb;
       // Hold both resets from time zero for their minimum lengths
       core_rst_n = 1'b0;
       fabric_rst_n = 1'b0;
+      -> ports_written;
       wait (core_cycle >= longint'(CORE_RESET_CYCLES) + 2 && fabric_cycle >= longint'(FABRIC_RESET_EDGES) + 2);
       u_ahb.align();
       fabric_rst_n = 1'b1;
+      -> ports_written;
       #((0.2 + rand_real()) * 1ns);
       core_rst_n = 1'b1;
+      -> ports_written;
       core_reset_asserted();
       wait_core_ready("bring-up");
 
@@ -2653,6 +2682,7 @@ module mangrove_srch_tb;
 
       // Core-domain accesses while the core is held in reset
       core_rst_n = 1'b0;
+      -> ports_written;
       core_reset_asserted();
       core_wait(12);
       reg_check(A_STATUS, 32'h4, 32'h4, "core held in reset");
@@ -2663,6 +2693,7 @@ module mangrove_srch_tb;
       check_access(A_IRQ_ENABLE, 1'b1, 3'd2, 32'h1, 1'b0, 1, 1, "core in reset");
       check_access(A_IRQ_ENABLE, 1'b0, 3'd2, 32'h0, 1'b0, 1, 1, "core in reset");
       core_rst_n = 1'b1;
+      -> ports_written;
       wait_core_ready("core held in reset");
       readback_config("after the core was held in reset", 12'hFFF, 32'h0);
       note("core-domain accesses refused while the core was in reset, fabric registers served");
