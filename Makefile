@@ -6,7 +6,7 @@ include scripts/own_checks.mk
 
 PLACED := $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci bench mutants coverage place early check-floorplan rf-slack clean
+.PHONY: ci bench mutants coverage place early check-floorplan rf-slack signoff clean
 
 # Function: lock, design description and the twelve bench runs
 bench:
@@ -32,6 +32,14 @@ check-floorplan: flow-check-floorplan
 
 # Worst setup slack of each register-file port
 rf-slack: flow-rf-slack
+
+# Layout through GDS, then every sign-off check and the project's own checks on the routed layout
+signoff: FLOW_THREADS = 8
+signoff: flow-gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8
+	$(MAKE) check-floorplan CHECK_ODB=$(FLOW_RESULTS)/6_final.odb
+	RF_STAGE=6_final $(MAKE) rf-slack
+	$(MAKE) own-checks DB_STAGE=6_final
 
 # Everything that continuous integration runs
 ci: bench coverage mutants place early check-floorplan xcheck scan-shift vt-share

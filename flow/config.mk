@@ -56,6 +56,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 
 # Clock tree and timing repair
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
@@ -67,3 +69,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+
+# Stream out
+# The SRAM macros have an abstract only, so the merge takes them as empty cells.
+export GDS_ALLOW_EMPTY = fakeram.*

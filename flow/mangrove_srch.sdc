@@ -91,8 +91,15 @@ set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 
 # The core reset is asynchronous at the port and enters a two-stage synchronizer, so its path is
 # bounded to one core period with no clock latency and its hold check is cut.
-set_max_delay 888 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+# In scan shift test_mode holds the synchronized reset inactive, and the pin is timed as an ordinary
+# input of the 10 ns shift clock, because its 4 ns budget leaves nothing of the 888 ps bound.
+# The flow keeps the hold check, so that its repair also covers the shift mode.
+if {$sdc_mode ne "shift"} {
+  set_max_delay 888 -ignore_clock_latency -from [get_ports core_rst_n]
+}
+if {$sdc_mode eq "func"} {
+  set_false_path -hold -from [get_ports core_rst_n]
+}
 
 # Fabric clock: AHB-Lite slave
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]

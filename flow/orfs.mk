@@ -42,7 +42,7 @@ flow-route:
 
 # Metal fill, final database, netlist and reports
 flow-final:
-	$(ORFS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v
+	$(ORFS) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v
 
 # Stream out the layout
 flow-gds:

@@ -1,11 +1,63 @@
 # Timing repair after the clock tree
 
+# Hang the SRAM clock gates on the register tree
+# Each gate gets a leaf buffer of its own beside it, driven from the net that drives the nearest
+# register leaf, so the macro is clocked at leaf depth plus one gate, like its neighbours.
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_regs [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+set index 0
+foreach entry $::sram_clock_gates {
+  lassign $entry gate_name root_net
+  set gate [$block findInst $gate_name]
+  lassign [$gate getLocation] gate_x gate_y
+  set nearest NULL
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $gate_x) + abs($leaf_y - $gate_y)}]
+    if {$nearest eq "NULL" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  set master [$nearest getMaster]
+  set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  [$gate findITerm CLK] connect $net
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  $buffer setLocation $gate_x [expr {$gate_y - $row_height}]
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock tree: %s on clkbuf_sram_%d, beside %s (%.1f um)" $gate_name $index \
+    [$nearest getName] [ord::dbu_to_microns $best]]
+  incr index
+}
+global_connect
+
+# Read the constraints again
 # Port budgets count from the mean clock arrival at the registers, which exists only once the tree
-# is built, so the constraints are read again before the repair. The flow has unset SDC_FILE by
-# this stage, so the path comes under a name of the project's own.
+# is built. The flow has unset SDC_FILE by this stage, so the path comes under a name of the
+# project's own.
 set ::clock_tree_built 1
 read_sdc $::env(MANGROVE_SDC)
+
+# Leave the scan enable out of setup repair
+# The flow leaves scan_en free so that the shift paths get hold repair. Sign-off holds it at 0 in
+# functional mode and times it against the 10 ns shift clock, so its 444 ps functional budget
+# here is only an artefact of the free pin.
+set_false_path -setup -from [get_ports scan_en]
+
+# Report the tree before the repair
 estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Repair setup and hold against the propagated clocks
 repair_timing_helper
@@ -14,3 +66,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -digits 1

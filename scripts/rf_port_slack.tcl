@@ -6,9 +6,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr {[info exists ::env(RF_STAGE)] ? $::env(RF_STAGE) : "3_3_place_gp"}]
 set constraints [expr {[string match 3_* $stage] || [string match 2_* $stage] ? "2_floorplan.sdc" : "${stage}.sdc"}]
+if {$stage eq "6_final"} {
+  set constraints 6_1_fill.sdc
+}
 load_design ${stage}.odb $constraints
 if {[string match 3_* $stage] || [string match 2_* $stage]} {
   estimate_parasitics -placement
+} elseif {[file exists $::env(RESULTS_DIR)/${stage}.spef]} {
+  read_spef $::env(RESULTS_DIR)/${stage}.spef
 } else {
   estimate_parasitics -global_routing
 }
