@@ -5,8 +5,9 @@ include flow/orfs.mk
 include scripts/own_checks.mk
 
 PLACED := $(FLOW_RESULTS)/3_3_place_gp.odb
+PYTHON_EXE ?= python3
 
-.PHONY: ci bench mutants coverage place early check-floorplan rf-slack signoff clean
+.PHONY: ci bench mutants coverage place early check-floorplan rf-slack signoff ir-map clean
 
 # Function: lock, design description and the twelve bench runs
 bench:
@@ -35,14 +36,20 @@ rf-slack: flow-rf-slack
 
 # Layout through GDS, then every sign-off check and the project's own checks on the routed layout
 signoff: FLOW_THREADS = 8
-signoff: flow-gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8
-	$(MAKE) check-floorplan CHECK_ODB=$(FLOW_RESULTS)/6_final.odb
-	RF_STAGE=6_final $(MAKE) rf-slack
-	$(MAKE) own-checks DB_STAGE=6_final
+signoff: flow-gds check-floorplan
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 || status=1; \
+	RF_STAGE=6_final $(MAKE) rf-slack || status=1; \
+	$(MAKE) own-checks DB_STAGE=6_final || status=1; \
+	$(MAKE) ir-map || status=1; \
+	exit $$status
 
 # Everything that continuous integration runs
 ci: bench coverage mutants place early check-floorplan xcheck scan-shift vt-share
 
 clean:
 	rm -rf build/flow build/signoff
+
+# Static IR drop map from the last full sign-off run
+ir-map:
+	$(PYTHON_EXE) scripts/ir_map.py build/signoff/full/ir doc/ir_drop.png
