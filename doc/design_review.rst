@@ -78,7 +78,8 @@ testbench run or layout check that shows it.
      - medium
      - Vertical M5 straps over the whole core, at most 20 um apart per net, joined to M8 at every crossing
        with the kit's cut pitches.
-     - signoff grid and ir
+     - signoff grid and ir, run route-24: both nets connected, static drop 0.42% on VDD and 0.44% on
+       VSS at TT. The M5-to-M8 via stacks break M6.W.2 and V7.M7.EN.1 (open).
    * - R9
      - The stage budget assumed SLVT flops. With RVT ``SDFHx1`` (97 ps to output, 36 ps setup at SS) and
        the derate on split clock branches a stage has about 667 ps instead of 730, and the east port
@@ -92,7 +93,8 @@ testbench run or layout check that shows it.
        and 0.5 mW that the IR check assumes.
      - medium
      - Each SRAM wrapper gates its macro's clock with the chip enable.
-     - signoff power with the workload activity
+     - signoff power with the workload activity, run route-24: 0.60 mW per sample bank and at most
+       0.14 mW per result bank from their Liberty, before the 2.0 and 0.5 mW that the check adds.
    * - R11
      - Lanes, accumulate and register file, about 14,000 cells or 1,976 um2, in a band of 100 x 26 um east
        of the window reach 76% local density, so the file spills and its port buses stretch.

@@ -827,6 +827,15 @@ Measured
    * - Die at ENTRIES = 32, 53% utilization
      - about 195 x 97 um
      - 213.84 x 106.92 um
-   * - Cells at ENTRIES = 24
+   * - Cells at ENTRIES = 24, synthesis
      - 
-     - see the run table in ``runs/``
+     - 65,901 (run trial-24)
+   * - Cells at ENTRIES = 24, routed
+     - 
+     - 71,905 in 9,594 um2 (run route-24)
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit 6e1b53a. From there on, an RTL change needs a reason from a report,
+a review or a failing test, named in its commit.

@@ -43,3 +43,14 @@ Area is the standard-cell area without macros.
      - 63,770 placed (65,901 synthesis)
      - 8,841 placed
      - :doc:`trial-24`
+   * - route-24
+     - as trial-24
+     - GDS and full sign-off
+     - +16.2 func SS (sign-off)
+     - 0
+     - +5.4 func FF; -8.3 shift SS (core_rst_n)
+     - 0 (global route)
+     - 0 router; 410 deck markers in 49 of 242 windows
+     - 71,905 placed
+     - 9,594
+     - :doc:`route-24`

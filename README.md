@@ -8,33 +8,43 @@ sample stream and send 6-bit soft symbols and quick-paging indicator decisions t
 east of the block. The host configures it and reads results over a 32-bit AHB-Lite slave. It is one
 flat block, `mangrove_srch`, in ASAP7 at 1.125 GHz with six SRAM macros.
 
-LAYOUT_PICTURE
+![Routed layout of run route-24: the four sample banks along the north edge from the west corner, the two result banks at the east edge](doc/layout.png)
 
-The design is **not signed off**. It has reached global placement; the clock tree, routing and the
-full sign-off run are the next work (see `runs/` and `signoff/pending`).
+The picture is drawn from the GDS by `scripts/render_layout.py`.
+
+The design is **not signed off**. The full sign-off of the first routed layout (run route-24)
+passes 26 of its 29 checks; hold in scan shift on one pin and two DRC rules at the supply via stacks
+are open, each listed in `signoff/pending` with its figure and cause.
+
+The RTL is frozen as of commit 6e1b53a ("Set ENTRIES to 24, register the fabric reset ..."). From
+there on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures from the bench come from `make bench` on this commit; layout figures from run trial-24
-(`runs/trial-24.rst`), with placement parasitics and ideal clocks.
+Bench figures come from `make bench`; layout figures from the sign-off of run route-24
+(`runs/route-24.rst`), with extracted parasitics and propagated clocks, unless the row names
+another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.125 GHz (0.888 ns), 27 ps uncertainty, 5% OCV | +1.9 ps worst slack in func mode after global placement | trial-24 |
-| Fabric clock, setup at SS | 400 MHz | about +840 ps after global placement | trial-24 |
-| Hold at SS and FF | 8 ps uncertainty | not yet timed (no clock tree) | |
-| Scan shift mode | 100 MHz | constraints pass early sign-off; not timed on a layout | trial-24 |
-| West input delay | 355 ps | +294 ps port slack after placement | trial-32 |
-| East output delay | 400 ps | +303 ps port slack after placement | trial-32 |
-| AHB input and output delay | 1.25 ns | +902 ps in, +1,088 ps out after placement | trial-32 |
+| Core clock, setup | 1.125 GHz (0.888 ns) at SS, 27 ps uncertainty, 5% OCV | +16.2 ps worst slack in func | route-24 |
+| Hold at SS and FF | 8 ps uncertainty | +21.8 ps SS and +5.4 ps FF in func; -8.3 ps in shift on core_rst_n (open) | route-24 |
+| Fabric clock | 400 MHz, asynchronous | met (all setup in func at +16.2 ps or better) | route-24 |
+| Scan shift mode | 100 MHz | setup met; hold open on one pin; eight chains shift (`make scan-shift`) | route-24 |
+| West input delay | 355 ps | met; port registers within 11.9 ps of the mean clock | route-24 |
+| East output delay | 400 ps | met | route-24 |
+| AHB input and output delay | 1.25 ns | met | route-24 |
 | Sustained search throughput | 64 chip-hypotheses per cycle (at least 63.9) | 64.000 | bench workload |
-| Symbol latency, west beat to east soft symbol | at most 10 core cycles | 8 (every symbol) | bench workload, latency, deskew |
-| Outline | 2:1, long side west to east | 210.06 x 105.03 um | trial-24 |
-| Starting utilization | 53% | 52.9% at the floorplan, 55.6% placed | trial-24 |
-| Routing layers | signals M1 to M7, power M8 and M9 | as set; checked by `scripts/check_floorplan.tcl` | trial-24 |
-| Static IR drop | within 2% per rail | not yet measured | |
-| SLVT share | at most 35% of cells | 5.6% of placed cells | trial-24 |
-| Register file | flops from synthesis, no latches or macros; per-port setup slack at SS | 4 x 6 x 46 flops; worst port +123.2 ps (rf_wr_data_0) | trial-24 |
+| Symbol latency, west beat to east soft symbol | at most 10 core cycles | 8 for every symbol, RTL and both netlists | bench, gatesim |
+| Outline | 2:1, long side west to east | 210.06 x 105.03 um | route-24 |
+| Starting utilization | 53% | 52.9% at the floorplan, 55.6% placed, 59.2% routed | trial-24, route-24 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 only, supply pins on M9 | route-24 |
+| Static IR drop | within 2% per rail | 0.42% VDD, 0.44% VSS at TT, fed at the M9 pins (estimate: typical-only SRAM models); map in `doc/ir_drop.png` | route-24 |
+| SLVT share | at most 35% of cells | 5.6% placed | trial-24 |
+| Register file | flops from synthesis, no latches or macros; per-port setup slack at SS | 4 x 6 x 46 flops; worst port +78.1 ps (rf_wr_data_0) | route-24 |
+| DRC | the kit's deck, nothing beyond a stock block | 410 markers in two rules at the supply via stacks (open) | route-24 |
+| LVS, equivalence | clean | pass (pins and nets traced; final netlist proved equal to the RTL) | route-24 |
+| Power | reported | 39.6 mW on the workload at TT, 11.7 mW in the macros | route-24 |
 | Size | about 50,000 cells (estimate) | 65,901 cells at synthesis with ENTRIES = 24 | trial-24 |
 
 ## Using the repository
@@ -47,6 +57,7 @@ to outlive it.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lock, design and the twelve bench runs, coverage, mutants, the flow through global placement, early sign-off on the placed database, the floorplan and scan check, the four-state run, the scan shift and the SLVT share. About 20 minutes on 8 cores. |
+| `make signoff` | Rebuilds the layout to GDS (about 90 minutes on 8 cores), runs the full sign-off and the project's own checks on the routed layout, and draws the IR drop map. Only a SIGNOFF PASS there is signed off. |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make coverage` | Line and branch coverage of the bench |
 | `make mutants` | The mutant check of the bench |
@@ -77,9 +88,13 @@ to outlive it.
 
 ## What is open
 
-- Clock tree, routing, GDS and the full sign-off run have not been done. No hold, IR drop, DRC or
-  LVS figure exists yet.
-- Coverage (in CI) is 99.5% of lines and 97.7% of branches. The searcher's 14-bit coherent and
+- `signoff/pending` lists the open sign-off items: hold in scan shift on `core_rst_n` (-8.3 ps, the
+  next layout repairs it) and DRC rules M6.W.2 and V7.M7.EN.1 at the M5-to-M8 supply via stacks
+  (the power grid needs narrower M8 straps or an M7 strap level, and a rebuild from the floorplan).
+- The DRC deck ran on 49 of the die's 242 windows, as sign-off draws them; the full count is larger.
+- The IR drop is fed at every M9 pin shape, so it leaves out the package, and the SRAMs have only
+  typical models: the drop and power figures are estimates.
+- Coverage (in CI) is 99.5% of lines and 98.1% of branches. The searcher's 14-bit coherent and
   18-bit energy saturation cannot be reached by any input (the specification derives why), and
   those branches stay uncovered.
 - Three mutants survive the bench, and the mutant check passes its bars with them (29 of 30 and
@@ -90,3 +105,5 @@ to outlive it.
   holds its read data, so the load register still takes the right row before the swap).
 - The size is about 66,000 cells against the 50,000 of the estimate; the specification records the
   correction.
+- The Makefile does not yet write the hand-off views (LEF, Liberty); the flow writes the GDS,
+  netlist, SPEF and SDC under `build/flow/results`.
