@@ -95,5 +95,9 @@ rf-slack``, with the flow's SPEF)::
     rf_wr_data_2    46   164.6  u_core.u_peak_sorter.take_ahead[0][4]$_DFF_P_/D
     rf_wr_data_3    46   159.7  u_core.u_peak_sorter.take_ahead[0][0]$_DFF_P_/D
 
+The project's own checks on the routed database (``make own-checks DB_STAGE=6_final``) passed: all
+eight chains of the routed netlist shift their pattern through every stage in order (80 s), the
+four-state run shows no unknown control output, and SLVT cells are 5.5% of 71,905.
+
 Not done: the DRC deck ran on 49 of 242 windows only, as sign-off draws them; no hand-off views
 (LEF, Liberty) were written.

@@ -30,7 +30,7 @@ another run.
 | Core clock, setup | 1.125 GHz (0.888 ns) at SS, 27 ps uncertainty, 5% OCV | +16.2 ps worst slack in func | route-24 |
 | Hold at SS and FF | 8 ps uncertainty | +21.8 ps SS and +5.4 ps FF in func; -8.3 ps in shift on core_rst_n (open) | route-24 |
 | Fabric clock | 400 MHz, asynchronous | met (all setup in func at +16.2 ps or better) | route-24 |
-| Scan shift mode | 100 MHz | setup met; hold open on one pin; eight chains shift (`make scan-shift`) | route-24 |
+| Scan shift mode | 100 MHz | setup met; hold open on one pin; all eight chains of the routed netlist shift in order (`make scan-shift DB_STAGE=6_final`) | route-24 |
 | West input delay | 355 ps | met; port registers within 11.9 ps of the mean clock | route-24 |
 | East output delay | 400 ps | met | route-24 |
 | AHB input and output delay | 1.25 ns | met | route-24 |
@@ -40,7 +40,7 @@ another run.
 | Starting utilization | 53% | 52.9% at the floorplan, 55.6% placed, 59.2% routed | trial-24, route-24 |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 only, supply pins on M9 | route-24 |
 | Static IR drop | within 2% per rail | 0.42% VDD, 0.44% VSS at TT, fed at the M9 pins (estimate: typical-only SRAM models); map in `doc/ir_drop.png` | route-24 |
-| SLVT share | at most 35% of cells | 5.6% placed | trial-24 |
+| SLVT share | at most 35% of cells | 5.5% of the routed cells (`make vt-share DB_STAGE=6_final`) | route-24 |
 | Register file | flops from synthesis, no latches or macros; per-port setup slack at SS | 4 x 6 x 46 flops; worst port +78.1 ps (rf_wr_data_0) | route-24 |
 | DRC | the kit's deck, nothing beyond a stock block | 410 markers in two rules at the supply via stacks (open) | route-24 |
 | LVS, equivalence | clean | pass (pins and nets traced; final netlist proved equal to the RTL) | route-24 |
