@@ -3,7 +3,7 @@ Mangrove-SRCH design review
 
 The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases
 through it and kept only faults that they could show. Rows R1 to R11 are their findings. Rows R12 to R16
-are faults found while the plan was written out as the specification, and rows R17 and R18 are faults
+are cases from a second reading of the plan against the requirements, and rows R17 and R18 are faults
 found during implementation. Every fix is part of the specification, and the last column names the
 testbench run or layout check that shows it.
 
