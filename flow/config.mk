@@ -2,6 +2,7 @@
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_DIR := $(PROJECT_DIR)/flow
+export MANGROVE_FLOW = $(FLOW_DIR)
 
 export DESIGN_NAME = mangrove_srch
 export DESIGN_NICKNAME = mangrove_srch
@@ -37,9 +38,12 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # Floorplan
+# The outline at RTL freeze: 2:1 at 53% starting utilization, the core on whole rows and sites
+# within a 1.08 um margin. The two targets stay for the floorplan check.
+export DIE_AREA = 0 0 210.06 105.03
+export CORE_AREA = 1.08 1.08 208.98 103.95
 export FLOORPLAN_UTILIZATION = 53
 export FLOORPLAN_ASPECT = 2
-export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
@@ -60,7 +64,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+# The hold margin covers what the worst hold path lost from global route to the routed database in
+# run route-24 (11.3 ps), less the 1.6 ps by which sign-off read that hold better than the flow.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Routing layers

@@ -40,6 +40,9 @@ foreach entry $::sram_clock_gates {
 }
 global_connect
 
+# Order the scan chains by clock leaf
+source $::env(MANGROVE_FLOW)/scan_restitch.tcl
+
 # Read the constraints again
 # Port budgets count from the mean clock arrival at the registers, which exists only once the tree
 # is built. The flow has unset SDC_FILE by this stage, so the path comes under a name of the

@@ -85,3 +85,8 @@ min = 63.9
 [[goal]]
 figure = "bench_symbol_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: 2:1 at 53% starting utilization, 210.06 x 105.03 um
+[[goal]]
+figure = "die_area_um2"
+max = 22100
