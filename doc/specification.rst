@@ -506,149 +506,356 @@ No chain ends on the first stage of a synchronizer.
 Floorplan
 ---------
 
-The die is 2:1 with its long side west to east, at 53% utilization at floorplan. The floorplan script
-sizes the die from the synthesized cell and macro area (see Area and outline). The regions below are
-those of the plan, drawn from the cell estimate on a die of 184 x 92 um, with coordinates in um from its
-south-west corner.
+The die is 210.06 x 105.03 um, 2:1 with its long side west to east. This is the outline that the
+synthesized cell and macro area gave at 53% starting utilization at RTL freeze (see Area and outline),
+and the flow holds it fixed, so a change of synthesis settings cannot move it. The core lies
+1.08 um inside the die on every side, from (1.08, 1.08) to (208.98, 103.95), on whole rows and sites.
+Coordinates are in um from the south-west corner of the die and are read from the placed database of run
+route-24.
+
+The flow places four things by script: the SRAM macros with their halos and channel blockages, the pins,
+the power grid (see Power grid) and the SRAM clock gates. The platform's tap cell step places the tap and
+end cells in every row. Every other cell, 63,770 in run route-24, is placed by global and detailed
+placement at a target density of 0.60. No region, fence or group holds a unit, so the unit extents below
+are results of the placer and can change from one run to the next.
+
+.. figure:: layout.png
+
+   Placed cells of run route-24 colored by unit, with the six SRAM macros and the signal pins by group
+   (drawn by ``scripts/render_layout.py --floorplan``)
+
+Macros
+~~~~~~
+
+The macro placement script finds the four ``fakeram_256x64`` and the two ``fakeram7_64x28`` instances by
+master and stops if either count differs. Macro origins snap to 2.16 um in y, which is whole rows and whole
+M4 pitches, so every SRAM pin lies on an M4 track. In x they snap to the site.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 12 12 14 14
+   :widths: 28 16 28 28
 
-   * - Region
+   * - Macro
+     - Orientation
      - x
      - y
+   * - Sample bank 0
+     - MY
+     - 1.08 to 17.80
+     - 60.48 to 102.48
+   * - Sample bank 1
+     - R0
+     - 27.81 to 44.53
+     - 60.48 to 102.48
+   * - Sample bank 2
+     - MY
+     - 48.49 to 65.21
+     - 60.48 to 102.48
+   * - Sample bank 3
+     - R0
+     - 75.22 to 91.94
+     - 60.48 to 102.48
+   * - Result bank 0
+     - R0
+     - 194.35 to 208.98
+     - 56.16 to 62.16
+   * - Result bank 1
+     - R0
+     - 194.35 to 208.98
+     - 66.14 to 72.14
+
+The sample banks stand in one row along the north edge from the west corner. The snap leaves their top
+1.47 um below the core edge. Banks 0 and 2 are mirrored, so that banks 0 and 1 face one pin channel of
+10 um (x 17.80 to 27.81) and banks 2 and 3 another (x 65.21 to 75.22), while banks 1 and 2 stand back to
+back 3.96 um apart, two halos less one site. The result banks stand flush with the east core edge, one
+above the other and 3.98 um apart, with their pins toward the sorter in the west. The upper one ends at
+y 72.14, 31.8 um below the north core edge, which leaves the north-east corner to the bus.
+
+Every macro has a 2 um halo. Soft blockages keep the placer out of the two pin channels and their mouths,
+at x 19.80 to 25.80 and 67.21 to 73.21 from y 54.48 up to the core edge, because logic placed there makes
+the SRAM pin nets overflow where the channels open into the core.
+
+Pins
+~~~~
+
+The pin placement script gives each group of ports a region on one edge, as a fraction of the die's side,
+and keeps every bus together and in bit order. The pin placer then chooses each pin's slot inside its
+region, next to the cells it connects. West and east pins are on M4, north and south pins on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 27 27
+
+   * - Ports
+     - Edge
+     - Region
+     - Placed in run route-24
+   * - ``west_valid``, ``west_data`` (17 pins)
+     - west
+     - y 46.21 to 58.82 (44% to 56%)
+     - y 57.23 to 58.76
+   * - ``east_sym_valid``, ``east_sym``, ``east_ind_valid``, ``east_ind`` (9 pins)
+     - east
+     - y 5.25 to 31.51 (5% to 30%)
+     - y 5.29 to 5.87 (symbols) and 30.06 to 30.44 (indicator)
+   * - ``ahb_*`` (87 pins)
+     - north
+     - x 140.74 to 205.86 (67% to 98%)
+     - x 177.52 to 190.57
+   * - Clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (22 pins)
+     - south
+     - x 88.23 to 121.83 (42% to 58%)
+     - x 88.24 to 121.74
+
+On the south edge ``core_clk`` and ``scan_en`` are at x 88.24 and 88.33, the scan inputs at 107.44 to
+108.11, the scan outputs at 120.49 to 121.16, and ``core_rst_n``, ``test_mode``, ``fabric_rst_n`` and
+``fabric_clk`` at 121.45 to 121.74.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Before the clock tree is built, the clock tree preparation script moves the clock gate of each SRAM
+wrapper next to its macro's clock pin, 0.3 um outside the halo on the pin side and in the row of the pin,
+and sizes it to ``ICGx4_ASAP7_75t_L``, because the gate drives the 25 fF clock pin alone and any wire
+after it delays the macro clock only. In run route-24 the sample banks' gates stand in the pin channels at
+y 102.06 (x 20.09, 24.35, 67.50 and 71.77) and the result banks' gates at x 190.89 (y 61.83 and 71.82).
+
+Unit extents
+~~~~~~~~~~~~
+
+Each register, clock gate and macro belongs to the unit named in its instance path. A logic cell, or
+one of the eight registers that synthesis left without a name, is given to the unit that owns most of the
+registers within two levels of its fan-in and fan-out, and a tie goes to the unit with more of them at the
+first level. The search stops at registers, clock gates and macros and skips clock pins. In run route-24,
+1,872 of these 55,697 cells (3.4%) stay unattributed, 142 with no register within two levels and 1,730
+tied. The 90% box trims 5% of a unit's cell centers at each side in x and again in y, so it holds fewer
+than 90% of them, 81% to 88% for every unit of more than ten cells. The bounding box holds all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 11 10 17 17 23
+
+   * - Unit
+     - Registers
      - Cells
-     - Cell area (um2)
-     - Local density
-   * - Sample banks 0 to 3 and their pin channels
-     - 0 to 94
-     - 46 to 92
-     - macros
-     - 
-     - 
-   * - Capture and the west input register
-     - 0 to 10
-     - 18 to 46
-     - 900
-     - 127
-     - 45%
-   * - Window and load register
-     - 10 to 46
-     - 18 to 46
-     - 3,000
-     - 424
-     - 42%
-   * - Lanes 0 to 3 and accumulate, in lane order
-     - 46 to 114
-     - 18 to 46
-     - 8,000
-     - 1,129
-     - 59%
-   * - Register file banks 0 to 3
-     - 114 to 150
-     - 18 to 62
-     - 6,000
-     - 847
-     - 53%
-   * - Sequencer and PN jump
-     - 94 to 150
-     - 62 to 92
-     - 6,000
-     - 847
-     - 50%
-   * - Peak sorter, result banks, bus and registers
-     - 150 to 184
-     - 18 to 92
-     - 5,100
-     - 720
-     - 43%
-   * - Fingers, combiner and east output registers
-     - 0 to 184
-     - 0 to 18
-     - 13,500
-     - 1,906
-     - 58%
+     - 90% box, x
+     - 90% box, y
+     - Bounding box
+   * - West input register
+     - 17
+     - 299
+     - 6.7 to 131.5
+     - 46.6 to 68.2
+     - (1.6, 40.8) to (171.0, 84.0)
+   * - Capture
+     - 111
+     - 568
+     - 95.2 to 173.1
+     - 63.9 to 93.6
+     - (94.3, 50.5) to (175.3, 101.5)
+   * - Sample buffer
+     - 0
+     - 173
+     - 25.5 to 138.6
+     - 80.1 to 101.4
+     - (24.4, 77.5) to (157.7, 102.1)
+   * - Window
+     - 877
+     - 6,035
+     - 10.3 to 73.5
+     - 31.5 to 56.6
+     - (6.4, 28.6) to (157.9, 98.8)
+   * - Lanes
+     - 479
+     - 2,466
+     - 19.3 to 74.0
+     - 18.5 to 39.8
+     - (10.0, 6.2) to (94.3, 54.8)
+   * - Accumulate
+     - 664
+     - 4,670
+     - 13.7 to 89.8
+     - 5.8 to 42.0
+     - (5.8, 1.1) to (104.9, 51.0)
+   * - Register file
+     - 1,132
+     - 5,769
+     - 5.5 to 101.5
+     - 2.8 to 50.4
+     - (1.2, 1.1) to (115.8, 66.2)
+   * - Sequencer
+     - 468
+     - 2,508
+     - 94.2 to 178.6
+     - 57.6 to 102.5
+     - (76.5, 48.9) to (197.7, 104.0)
+   * - Peak sorter
+     - 259
+     - 1,055
+     - 95.7 to 128.8
+     - 20.7 to 57.6
+     - (51.1, 6.8) to (188.9, 63.7)
+   * - Result buffer
+     - 9
+     - 159
+     - 123.4 to 192.3
+     - 36.3 to 67.1
+     - (109.9, 27.8) to (193.2, 72.1)
+   * - Searcher top
+     - 126
+     - 399
+     - 34.1 to 135.8
+     - 37.4 to 80.3
+     - (14.0, 28.1) to (171.1, 90.5)
+   * - Fingers
+     - 2,228
+     - 27,149
+     - 107.3 to 192.7
+     - 6.1 to 96.8
+     - (88.7, 1.1) to (207.5, 103.7)
+   * - Combiner
+     - 522
+     - 4,370
+     - 107.8 to 206.3
+     - 3.6 to 77.6
+     - (99.3, 1.1) to (208.9, 89.9)
+   * - AHB slave
+     - 52
+     - 262
+     - 171.8 to 191.7
+     - 99.2 to 103.5
+     - (134.5, 47.5) to (193.3, 104.0)
+   * - Bridge
+     - 128
+     - 710
+     - 164.2 to 190.1
+     - 64.7 to 103.3
+     - (142.5, 1.9) to (196.2, 104.0)
+   * - Core registers
+     - 967
+     - 5,253
+     - 139.8 to 196.3
+     - 64.4 to 95.2
+     - (115.6, 51.8) to (200.9, 99.1)
+   * - Fabric status
+     - 19
+     - 43
+     - 168.9 to 192.4
+     - 99.0 to 102.5
+     - (166.1, 85.3) to (193.5, 103.7)
+   * - Reset synchronizers
+     - 5
+     - 10
+     - 127.7 to 169.6
+     - 1.2 to 100.0
+     - (127.6, 1.1) to (170.3, 100.2)
 
-The four sample banks stand in one row along the north edge from the west corner. They are mirrored in
-pairs, so that banks 0 and 1 face one pin channel of 10 um and banks 2 and 3 another, while banks 1 and 2
-stand back to back. The window and its load register lie compactly under the channels, and the lanes
-follow eastward in lane order under the rest of the row. The register file banks take a taller region
-east of the bank row, beside the lanes, with the sequencer above them. The result banks stand at the east
-edge with their pins toward the sorter. The fingers take a band of 18 um along the south edge from the
-west to the combiner and the output registers at the east edge. A band of 15 um would hold the receive
-path at 69%, so the band is 18 um. No region is planned above 60%.
+The units follow Units and data flow, with the bus split into its four parts. The sample buffer is the
+four SRAM wrappers and their clock gates, and the result buffer also holds its read address and bank
+select. The bridge includes the request and acknowledge synchronizers, and the fabric status the status
+synchronizers. The cells include the buffers that placement added. A cell count here measures the
+attribution rather than the unit's size. Logic between two units goes to the side with more registers,
+so the lanes keep 2,466 cells and the window takes 6,035, against 7,425 and 3,761 at synthesis (see Area
+and outline).
 
-Macros keep a 2 um halo, and soft blockages cover the pin channels and their mouths. The west pins sit at
-mid-height on the west edge, just below the bank row and beside the input register. The east pins sit low
-on the east edge beside the finger band. The AHB pins lie on the north edge over the east third, and the
-clock, reset and test pins near the middle of the south edge. Macro and pin placement, halos and regions are
-scripts that find their objects by name, and the placement density map is read before the regions are
-fixed.
+The placer put the searcher's datapath in the south-west under the bank row, with the window nearest the
+banks, the lanes and the accumulate stages below it and the register file along the south edge. The
+fingers take the middle of the die from x 107 to 193 over almost its full height, and the combiner the
+south-east corner beside the east pins. The core registers, the bridge, the AHB slave and the fabric
+status fill the north-east under the AHB pins, with the sequencer between them and the bank row. Capture
+lies east of the bank row, from x 95 to 173. The 17 west input registers stand at x 96.6 to 126.8, so the
+input register is not within the 30 um of the west pins that Port budgets assumes. The west input paths
+still met their budget in the sign-off of run route-24.
 
 Power grid
 ----------
 
 Signals use M1 to M7, and the router starts at M2. The supply mesh is on M8 (horizontal) and M9
-(vertical), and the supply pins are the M9 straps. M1 and M2 carry the horizontal cell rails. The rails
-reach the mesh through vertical M5 straps over the whole core, planned at 10.8 um per net and never more
-than 20 um, because M8 is horizontal like the rails and a via stack lands only where a strap crosses a
-rail. The M5 straps join the M8 straps through stacked vias at every crossing, with the cut pitches the kit
-requires. The SRAM grids tie the macros' M4 supply pins to the M5 straps above them.
+(vertical), and the supply pins are the M9 straps. M1 and M2 carry the horizontal cell rails. Because M8
+is horizontal like the rails, the rails reach the mesh through vertical M5 straps over the whole core,
+joined to M8 by a stacked via at every crossing. The SRAM grids tie the macros' M4 supply pins to M5
+straps above them, which stack up to the same M8 straps. ``flow/pdn.tcl`` builds the grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Layer
+     - Width
+     - Pitch per net
+     - Set by
+   * - M1, M2 rails
+     - 0.018 um
+     - 0.54 um
+     - the cell rows
+   * - M5 straps
+     - 0.12 um
+     - 5.4 um
+     - both nets must cross each 6 um SRAM pin channel
+   * - M8 straps
+     - 0.544 um
+     - 5.4 um
+     - stack legality (below), and both nets crossing each 6 um result bank
+   * - M9 straps (pins)
+     - 1.6 um
+     - 10.8 um
+     - the top level's share of the drop
+
+Each M5-to-M8 stack lands on M6 and M7 pads as tall as the M8 strap. M6 may be at most 0.64 um tall
+(rule M6.W.2), and 0.544 um is the widest M6 width below that, so the M8 straps are 0.544 um. The stacks
+have six cuts on each of V5, V6 and V7 at the kit's 78 nm pitch. Six cuts leave every V7 cut 11 nm
+inside the M7 pad at both ends (rule V7.M7.EN.1), where a full column of seven would sit flush with it.
+The M8-to-M9 crossings carry arrays of 5 x 14 cuts at a pitch of 114 nm.
 
 IR budget
 ~~~~~~~~~
 
-The static drop must stay within 2% of the 0.63 V supply of the slow corner, 12.6 mV on VDD and again on
-VSS, at the power of the sustained workload. The block is one level, so the whole 2% is its own, measured
-from its M9 pins.
+The static drop must stay within 2% of the supply on VDD and again on VSS, at the power of the
+sustained workload, with 2.0 mW for each sample bank and 0.5 mW for each result bank. The block is one
+level, and sign-off feeds it over its M9 pins, so the whole 2% is measured from those pins. The drop along
+the M9 straps to the chip's bumps belongs to the top level.
 
-The load is 2.0 mW for each sample bank and 0.5 mW for each result bank, 9.0 mW or 14.3 mA in all, and
-the cells at the workload's power. The cell power is estimated at 25 mW (39.7 mA) until the first power
-run. Spread over the 12,900 um2 of standard-cell rows, with a factor of 1.5 for the densest and busiest
-regions, this gives 2.5 uA per um on each rail. The M1 and M2 rails in parallel have 27.9 ohm per um (70.4
-and 46.2 ohm per um from the platform's extraction figures), and a single-cut stack from a rail to M5 about
-46 ohm.
+The workload draws 39.6 mW at the typical corner (run route-24), 56.6 mA at 0.7 V, or 2.65 uA per um2
+over the core. A factor of 1.5 for the densest and busiest regions gives a local density ``J`` of
+4.0 uA per um2. A strap of width ``w`` and sheet resistance ``R`` that collects the current of a band
+``p`` wide and is fed every ``L`` drops ``J*p*L^2*R/(8*w)`` at its middle. A stack carries ``J*p*L``. The
+sheet resistances are those of the sign-off extraction (0.463 ohm on M5, 0.401 on M8 and M9) and the cut
+resistances 11.8 ohm (V5) and 8.2 ohm (V6, V7).
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 15 15 15
+   :widths: 60 20 20
 
    * - Part of the path
-     - 20 um straps
-     - 10.8 um straps
-     - Share
-   * - Rail between two M5 straps of one net, ``i*r*p^2/8``
-     - 3.5 mV
-     - 1.0 mV
-     - 
-   * - Stacked vias from the rail to M5, ``i*p*R``
-     - 2.3 mV
-     - 1.2 mV
-     - 
-   * - Rail and stacks together
-     - 5.8 mV
-     - 2.2 mV
-     - 2.5 mV
-   * - M5 straps and their stacks to M8
-     - 
-     - 
-     - 4.0 mV
-   * - M8 and M9 mesh to the pins
-     - 
-     - 
-     - 4.0 mV
-   * - Margin
-     - 
-     - 
-     - 2.1 mV
-   * - Limit
-     - 
-     - 
-     - 12.6 mV
+     - Drop
+     - Share of 14 mV
+   * - M1 and M2 rails between M5 straps (27.9 ohm per um, fed every 5.4 um)
+     - 0.11 mV
+     - 0.8%
+   * - Rail-to-M5 stacks (about 46 ohm, 5.8 uA each)
+     - 0.27 mV
+     - 1.9%
+   * - M5 straps between M8 crossings (``p`` = ``L`` = 5.4 um)
+     - 0.30 mV
+     - 2.1%
+   * - M5-to-M8 stacks (4.7 ohm, 117 uA each)
+     - 0.55 mV
+     - 3.9%
+   * - M8 straps between M9 straps (``L`` = 10.8 um)
+     - 0.23 mV
+     - 1.6%
+   * - M8-to-M9 arrays (70 cuts)
+     - 0.02 mV
+     - 0.1%
+   * - Block total
+     - 1.5 mV
+     - 10.6%
 
-At 20 um spacing the rails and stacks alone would take almost half of the limit, so the straps are
-planned at 10.8 um. These figures are estimates. The drop map of the first routed layout replaces them.
+The grid therefore needs a small part of the limit, and it is sized by legality and routing rather than
+by drop. Narrowing M8 from 1.6 um to 0.544 um adds 0.15 mV. The measured drop of the routed layout is
+higher than this average estimate, because clock buffers and busy cells concentrate the current, and the
+sign-off figure in the README is the one that counts. For the top level, M9 straps of 1.6 um with bumps
+50 um apart along them would add about 3.4 mV (0.5%) of their own.
 
 Macro power
 ~~~~~~~~~~~
@@ -767,32 +974,57 @@ an average of 0.141 um2, and set the block's size at about 50,000 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 27 27
 
    * - Unit
      - Estimate (cells)
+     - Synthesis, run units-24 (cells)
    * - Capture and sample buffer
      - 900
+     - 557
    * - Window and load register
      - 3,000
+     - 3,761
    * - Four lanes
      - 6,000
+     - 7,425
    * - Four accumulate stages
      - 2,000
+     - 6,836
    * - Register file (ENTRIES = 32)
      - 6,000
+     - 6,336 at ENTRIES = 24
    * - Peak sorter and result buffer
      - 1,600
+     - 1,590
    * - Sequencer and PN jump
      - 6,000
+     - 3,480
    * - Four fingers
      - 12,000
+     - 31,432
    * - Combiner and indicator
      - 1,500
+     - 6,280
    * - Bus, bridge and registers
      - 3,500
+     - 7,176
+   * - West input register, searcher top, reset synchronizers and top level
+     - 
+     - 377
    * - Total
      - about 42,500
+     - 75,250
+
+Run units-24 is a synthesis of the frozen RTL with the flow's settings in which every module keeps its
+boundary, so that each unit's cells can be counted. A unit's count is the standard cells of its modules
+and their submodules, without the SRAM macros. With the six macros the run has 75,256 cells, 9,355 or
+14.2% more than the 65,901 of the flat synthesis of run trial-24 that the layout is built from. Each
+module is optimized and mapped on its own, so constants and unused outputs do not propagate across module
+ports and no logic is shared or restructured across a boundary. Most of the difference is inverters
+(2,716 more) and AND and AND-OR gates, and 43 registers survive that the flat synthesis removes. The unit
+counts are therefore somewhat above each unit's share of the flat netlist. The fingers, the accumulate
+stages, the combiner and the bus are the units furthest above their estimates.
 
 The first synthesis, at ENTRIES = 32, gave 68,956 cells, far above the planned 50,000. Only the register
 file and the window grow with ENTRIES, so even the smallest allowed value stays far above the plan.
