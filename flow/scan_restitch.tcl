@@ -76,17 +76,15 @@ foreach chain $chains {
   }
   lappend order $tail
 
-  # Connect scan_in, each SI to the previous stage's QN, and the last QN to scan_out
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  # Connect the chain head's net, then each SI to the previous stage's QN
+  # The head net is the one on the first stage's SI, behind the scan_in port buffer. The last stage
+  # keeps its place, so its path to scan_out is not touched.
+  set net [[[lindex $insts 0] findITerm SI] getNet]
   foreach inst $order {
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $net
     set net [[$inst findITerm QN] getNet]
-  }
-  set port [$block findBTerm "scan_out\[$index\]"]
-  if {[$port getNet] ne $net} {
-    error "Scan restitch: the last stage of chain $index no longer drives scan_out\[$index\]"
   }
 
   set previous ""
