@@ -7,7 +7,7 @@ include scripts/own_checks.mk
 PLACED := $(FLOW_RESULTS)/3_3_place_gp.odb
 PYTHON_EXE ?= python3
 
-.PHONY: ci bench mutants coverage place early check-floorplan rf-slack signoff ir-map clean
+.PHONY: ci bench mutants coverage revisit place early check-floorplan rf-slack signoff ir-map tables clean
 
 # Function: lock, design description and the twelve bench runs
 bench:
@@ -20,6 +20,10 @@ mutants:
 # Function: line and branch coverage of the bench
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
+# Function: hit count of every minimum_revisit cover of the register file
+revisit:
+	$(PYTHON_EXE) scripts/revisit_hits.py --bench build/revisit
 
 # Layout: synthesis, floorplan, power grid, scan and global placement
 place: flow-place-gp
@@ -41,14 +45,21 @@ signoff: flow-gds check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 || status=1; \
 	RF_STAGE=6_final $(MAKE) rf-slack || status=1; \
 	$(MAKE) own-checks DB_STAGE=6_final || status=1; \
-	$(MAKE) ir-map || status=1; \
+	$(MAKE) ir-map tables || status=1; \
 	exit $$status
 
+# Timing by mode, corner and clock, and the ten worst functional paths, from the last full sign-off
+tables:
+	mkdir -p build/tables
+	$(PYTHON_EXE) scripts/timing_table.py build/signoff/full --rst build/tables/timing.rst
+	WORST_ODB=$(FLOW_RESULTS)/6_final.odb WORST_SPEF=build/signoff/full/parasitics/SS.spef \
+	  WORST_RST=build/tables/worst_paths.rst openroad -no_init -no_splash -threads 2 -exit scripts/worst_paths.tcl
+
 # Everything that continuous integration runs
-ci: bench coverage mutants place early check-floorplan xcheck scan-shift vt-share
+ci: bench coverage revisit mutants place early check-floorplan xcheck scan-shift vt-share
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/own build/tables build/revisit
 
 # Static IR drop map from the last full sign-off run
 ir-map:

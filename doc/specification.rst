@@ -503,6 +503,15 @@ outputs tied low. After floorplan a script replaces the flops with ``SDFHx1_ASAP
 placement it stitches the chains by location. The scan flop has only a QN output, so a chain may invert.
 No chain ends on the first stage of a synchronizer.
 
+Once the clock tree is built, each chain keeps its flops and its last stage and is ordered again so that
+the stages of one leaf buffer follow each other, leaf after leaf in the order of the location stitch. A
+QN-to-SI link inside one leaf sees no clock skew, while a link between two leaves sees their skew and the
+derated branches below their common point. At the fast corner the flop's clock-to-QN (about 29 ps) less
+the SI hold time (up to 12 ps) and the 8 ps hold uncertainty leaves about 10 ps, which a link between
+leaves does not keep. The location stitch of run route-24 drew 6,318 hold buffers in the tree step, about
+four in five of them on scan inputs (``scripts/hold_population.tcl``). The leaf order reduced the links
+between leaves from 3,875 to 960 in run close1.
+
 Floorplan
 ---------
 
@@ -965,6 +974,15 @@ With the 10% derate, a macro gives its read data 240 ps after its clock and want
 then leaves ``(888 - 27 - 240 - 30.3 - 30 - 10) / 1.05 = 525 ps`` for wire and logic up to the capturing
 flop, and a flop driving a macro input has ``(888 - 27 - 55 - 30 - 10) / 1.05 - 72.9 = 657 ps``. Both are
 estimates, because they rest on the typical-only models.
+
+Hold margin
+~~~~~~~~~~~
+
+The flow repairs hold at the tree step and again after global route, in both cases to 10 ps above the
+8 ps uncertainty of the constraints. In run route-24 the worst hold slack fell by 11.3 ps from global
+route (+15.1 ps, placement and global-route parasitics) to the routed database (+3.8 ps, extracted),
+and sign-off read the routed database 1.6 ps better than the flow (+5.4 ps at FF). The margin covers
+the difference, 9.7 ps, rounded up. The 20 ps used before added hold buffers for no measured need.
 
 Area and outline
 ~~~~~~~~~~~~~~~~

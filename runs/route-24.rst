@@ -101,3 +101,356 @@ four-state run shows no unknown control output, and SLVT cells are 5.5% of 71,90
 
 Not done: the DRC deck ran on 49 of 242 windows only, as sign-off draws them; no hand-off views
 (LEF, Liberty) were written.
+
+Worst functional paths
+----------------------
+
+The ten worst setup paths in functional mode at SS, from the routed database with the sign-off
+parasitics (``make tables``). All ten are core_clk paths of 20 to 23 cells.
+
+.. list-table:: The 10 worst setup paths in functional mode at SS, run route-24
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Startpoint
+     - Endpoint
+     - Cells
+     - Start unit
+     - End unit
+     - Check
+   * - 16.2
+     - ``u_core.u_sequencer.ln_valid$_SDFFE_PN0P_``
+     - ``u_core.u_sequencer.lane_cycles[31]$_SDFFE_PP0P_``
+     - 20
+     - Sequencer
+     - Sequencer
+     - core_clk
+   * - 18.4
+     - ``u_fingers.g_finger[0].u_finger.u_tracking.loop_sum[1]$_SDFFE_PP0P_``
+     - ``u_fingers.g_finger[0].u_finger.u_tracking.slip_count[10]$_SDFFE_PP0P_``
+     - 23
+     - Fingers
+     - Fingers
+     - core_clk
+   * - 19.8
+     - ``u_fingers.beat_prev[13]$_SDFFE_PN0P_``
+     - ``u_fingers.g_finger[3].u_finger.u_tracking.late_sum[10]$_DFFE_PP_``
+     - 21
+     - Combiner
+     - Fingers
+     - core_clk
+   * - 20.6
+     - ``u_fingers.beat_prev2_late[5]$_SDFFE_PN0P_``
+     - ``u_fingers.g_finger[2].u_finger.u_tracking.early_sum[23]$_DFFE_PP_``
+     - 21
+     - Combiner
+     - Fingers
+     - core_clk
+   * - 21.0
+     - ``u_fingers.beat_prev[13]$_SDFFE_PN0P_``
+     - ``u_fingers.g_finger[3].u_finger.u_tracking.late_sum[11]$_DFFE_PP_``
+     - 21
+     - Combiner
+     - Fingers
+     - core_clk
+   * - 21.2
+     - ``u_core.u_accumulate_2.energy_q[1]$_SDFF_PP0_``
+     - ``u_core.u_accumulate_2.energy_w[0]$_DFF_P_``
+     - 20
+     - Accumulate
+     - Accumulate
+     - core_clk
+   * - 21.5
+     - ``u_fingers.g_finger[1].u_finger.started_delay[1]$_SDFF_PP0_``
+     - ``u_fingers.u_combiner.pair_qp[22]$_DFF_P_``
+     - 22
+     - Fingers
+     - Combiner
+     - core_clk
+   * - 21.6
+     - ``u_fingers.g_finger[2].u_finger.track_thresh[0]$_DFFE_PP_``
+     - ``u_fingers.g_finger[2].u_finger.u_tracking.slip_count[15]$_SDFFE_PP0P_``
+     - 21
+     - Fingers
+     - Fingers
+     - core_clk
+   * - 21.7
+     - ``u_fingers.g_finger[2].u_finger.phase[0]$_SDFFE_PN0P_``
+     - ``u_fingers.g_finger[2].u_finger.pilot_sum[11]$_DFFE_PP_``
+     - 22
+     - Fingers
+     - Fingers
+     - core_clk
+   * - 21.8
+     - ``u_fingers.beat_prev[13]$_SDFFE_PN0P_``
+     - ``u_fingers.g_finger[3].u_finger.u_tracking.late_sum[23]$_DFFE_PP_``
+     - 20
+     - Combiner
+     - Fingers
+     - core_clk
+
+Timing by mode, corner and clock
+--------------------------------
+
+From the endpoint slacks of the sign-off run (``scripts/timing_table.py``). SRAM macro pins and clock-gate
+enables have no clock in the sign-off tables and have lines of their own.
+
+.. list-table:: Timing by mode, corner and clock, run route-24
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Clock
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Setup failing
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+     - Hold failing
+     - Endpoints setup/hold
+   * - func
+     - SS
+     - core_clk
+     - +16.2
+     - 0.0
+     - 0
+     - +21.8
+     - 0.0
+     - 0
+     - 15908/15905
+   * - func
+     - SS
+     - fabric_clk
+     - +440.6
+     - 0.0
+     - 0
+     - +44.9
+     - 0.0
+     - 0
+     - 272/265
+   * - func
+     - SS
+     - unattributed: SRAM macro pins
+     - +296.4
+     - 0.0
+     - 0
+     - +59.5
+     - 0.0
+     - 0
+     - 368/368
+   * - func
+     - SS
+     - unattributed: clock-gate enables
+     - +243.7
+     - 0.0
+     - 0
+     - +155.1
+     - 0.0
+     - 0
+     - 17/17
+   * - func
+     - TT
+     - core_clk
+     - +142.6
+     - 0.0
+     - 0
+     - +14.4
+     - 0.0
+     - 0
+     - 15908/15905
+   * - func
+     - TT
+     - fabric_clk
+     - +566.0
+     - 0.0
+     - 0
+     - +29.7
+     - 0.0
+     - 0
+     - 272/265
+   * - func
+     - TT
+     - unattributed: SRAM macro pins
+     - +465.4
+     - 0.0
+     - 0
+     - +26.0
+     - 0.0
+     - 0
+     - 368/368
+   * - func
+     - TT
+     - unattributed: clock-gate enables
+     - +412.9
+     - 0.0
+     - 0
+     - +110.7
+     - 0.0
+     - 0
+     - 17/17
+   * - func
+     - FF
+     - core_clk
+     - +203.3
+     - 0.0
+     - 0
+     - +8.3
+     - 0.0
+     - 0
+     - 15908/15905
+   * - func
+     - FF
+     - fabric_clk
+     - +633.1
+     - 0.0
+     - 0
+     - +18.1
+     - 0.0
+     - 0
+     - 272/265
+   * - func
+     - FF
+     - unattributed: SRAM macro pins
+     - +547.0
+     - 0.0
+     - 0
+     - +5.4
+     - 0.0
+     - 0
+     - 368/368
+   * - func
+     - FF
+     - unattributed: clock-gate enables
+     - +498.1
+     - 0.0
+     - 0
+     - +81.7
+     - 0.0
+     - 0
+     - 17/17
+   * - shift
+     - SS
+     - core_clk
+     - +691.7
+     - 0.0
+     - 0
+     - -8.3
+     - -8.3
+     - 1
+     - 15908/15906
+   * - shift
+     - SS
+     - fabric_clk
+     - +472.2
+     - 0.0
+     - 0
+     - +44.9
+     - 0.0
+     - 0
+     - 271/265
+   * - shift
+     - SS
+     - unattributed: SRAM macro pins
+     - +9408.4
+     - 0.0
+     - 0
+     - +59.5
+     - 0.0
+     - 0
+     - 368/368
+   * - shift
+     - SS
+     - unattributed: clock-gate enables
+     - +9355.7
+     - 0.0
+     - 0
+     - +155.1
+     - 0.0
+     - 0
+     - 17/17
+   * - shift
+     - TT
+     - core_clk
+     - +753.8
+     - 0.0
+     - 0
+     - -2.2
+     - -2.2
+     - 1
+     - 15908/15906
+   * - shift
+     - TT
+     - fabric_clk
+     - +592.8
+     - 0.0
+     - 0
+     - +29.7
+     - 0.0
+     - 0
+     - 271/265
+   * - shift
+     - TT
+     - unattributed: SRAM macro pins
+     - +9577.4
+     - 0.0
+     - 0
+     - +26.0
+     - 0.0
+     - 0
+     - 368/368
+   * - shift
+     - TT
+     - unattributed: clock-gate enables
+     - +9525.8
+     - 0.0
+     - 0
+     - +110.7
+     - 0.0
+     - 0
+     - 17/17
+   * - shift
+     - FF
+     - core_clk
+     - +786.7
+     - 0.0
+     - 0
+     - -0.6
+     - -0.6
+     - 1
+     - 15908/15906
+   * - shift
+     - FF
+     - fabric_clk
+     - +660.2
+     - 0.0
+     - 0
+     - +18.1
+     - 0.0
+     - 0
+     - 271/265
+   * - shift
+     - FF
+     - unattributed: SRAM macro pins
+     - +9659.0
+     - 0.0
+     - 0
+     - +5.4
+     - 0.0
+     - 0
+     - 368/368
+   * - shift
+     - FF
+     - unattributed: clock-gate enables
+     - +9616.6
+     - 0.0
+     - 0
+     - +81.7
+     - 0.0
+     - 0
+     - 17/17
+
+Each endpoint is counted once per check with its worst slack, under the clock of the register it
+ends on, including the bounded crossings and the core reset input, which end on registers of the
+capturing clock. An output port is counted under the clock of its output delay. The sign-off data
+gives no clock for the SRAM macro clock pins or the clock-gate cells, so their inputs have their
+own lines.

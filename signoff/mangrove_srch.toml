@@ -3,10 +3,14 @@ include = "signoff/mangrove_srch.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow variant that holds the layout (-D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/mangrove_srch/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mangrove_srch/base/6_final.odb"
-gds = "build/flow/results/asap7/mangrove_srch/base/6_final.gds"
+synth = "build/flow/results/asap7/mangrove_srch/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/mangrove_srch/$variant/6_final.odb"
+gds = "build/flow/results/asap7/mangrove_srch/$variant/6_final.gds"
 
 # Macros
 [[macro]]
