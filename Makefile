@@ -3,6 +3,7 @@
 SIGNOFF_CONFIG := signoff/mangrove_srch.toml
 include flow/orfs.mk
 include scripts/own_checks.mk
+include flow/handoff.mk
 
 PLACED := $(FLOW_RESULTS)/3_3_place_gp.odb
 PYTHON_EXE ?= python3
@@ -46,6 +47,7 @@ signoff: flow-gds check-floorplan
 	RF_STAGE=6_final $(MAKE) rf-slack || status=1; \
 	$(MAKE) own-checks DB_STAGE=6_final || status=1; \
 	$(MAKE) ir-map tables || status=1; \
+	$(MAKE) handoff handoff-check || status=1; \
 	exit $$status
 
 # Timing by mode, corner and clock, and the ten worst functional paths, from the last full sign-off

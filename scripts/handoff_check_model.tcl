@@ -1,0 +1,75 @@
+# Timing model in the wrapper
+
+# Run with sta -no_init -exit. HANDOFF_RUN is the mode and corner (func_ss, ...), HANDOFF_LIBS the
+# corner's Liberty of the port driver. The model is linked under tests/cases/handoff_wrapper.v and
+# timed with the wrapper constraints that the block session of the same run wrote.
+source [file dirname [info script]]/handoff_ports.tcl
+lassign [split $::env(HANDOFF_RUN) _] mode corner
+set work $::env(HANDOFF_CHECK_WORK)
+set run $::env(HANDOFF_RUN)
+set model $::env(HANDOFF_VIEWS)/mangrove_srch_$run.lib
+set constraints $work/wrapper_$run.sdc
+
+proc fail {message} {
+  puts "handoff-check: FAIL model_$::run: $message"
+  exit 1
+}
+
+# Read the model and link the wrapper
+puts "handoff-check: model [file tail $model] in the wrapper"
+if {![file exists $model] || [file size $model] == 0} {
+  fail "[file tail $model] is missing or empty"
+}
+if {![file exists $constraints]} {
+  fail "no wrapper constraints, the block session of $run did not finish"
+}
+foreach file $::env(HANDOFF_LIBS) {
+  read_liberty $file
+}
+if {[catch {read_liberty $model} message]} {
+  fail "read_liberty [file tail $model]: $message"
+}
+set cell [get_lib_cells -quiet mangrove_srch_$run/mangrove_srch]
+if {$cell eq ""} {
+  fail "[file tail $model] has no cell mangrove_srch in library mangrove_srch_$run"
+}
+read_verilog $::env(HANDOFF_WRAPPER)
+if {[catch {link_design handoff_wrapper} message]} {
+  fail "the wrapper does not link: $message"
+}
+
+# Check that every wrapper port reaches a model pin
+set missing {}
+set ports 0
+foreach port [get_ports *] {
+  incr ports
+  if {[get_pins -quiet u_block/[get_full_name $port]] eq ""} {
+    lappend missing [get_full_name $port]
+  }
+}
+if {[llength $missing] > 0} {
+  fail "the model has no pin for [lrange $missing 0 9]"
+}
+
+# List the model's pins, bus bits rather than buses
+set pins {}
+foreach pin [get_lib_pins mangrove_srch_$run/mangrove_srch/*] {
+  if {![$pin is_bus]} {
+    lappend pins [get_name $pin]
+  }
+}
+puts "handoff-check: $ports wrapper ports, [llength $pins] model pins"
+set list [open $work/model_$run.ports w]
+puts $list [join [lsort $pins] "\n"]
+close $list
+
+# Time the ports
+read_sdc $constraints
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_port_slack $work/model_$run.slack
+
+set status [open $work/model_$run.status w]
+puts $status "PASS [file tail $model] read, $ports ports linked"
+close $status
+puts "handoff-check: PASS model_$run"
