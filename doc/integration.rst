@@ -1,137 +1,593 @@
 Mangrove-SRCH integration notes
 ===============================
 
-Mangrove-SRCH is delivered as one hard block, ``mangrove_srch``, for ASAP7. It sits between the front-end
-decimator on its west side, the Viterbi decoder on its east side and the AHB-Lite fabric on its north side.
-Its clocks, resets and test controls enter from the south. The block is flat, with no hierarchy of its
-own, and carries six SRAM macros inside its outline.
+Mangrove-SRCH is delivered as one flat hard block, ``mangrove_srch``, for ASAP7, 210.06 x 105.03 um with
+six SRAM macros inside its outline. It sits between the front-end decimator on its west side, the
+Viterbi decoder on its east side and the AHB-Lite fabric on its north side. Its clocks, resets and test
+pins enter from the south. You take it as the hand-off views that ``make handoff`` writes from the
+routed layout.
 
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 22 60
-
-   * - Pin
-     - Frequency or type
-     - Notes
-   * - ``core_clk``
-     - 1.125 GHz (0.888 ns), 100 MHz in scan shift
-     - Root of the core tree at the middle of the south edge.
-   * - ``fabric_clk``
-     - 400 MHz (2.5 ns), 100 MHz in scan shift
-     - The AHB-Lite clock. Asynchronous to ``core_clk`` in both modes.
-   * - ``core_rst_n``
-     - asynchronous, active low
-     - Synchronized inside the block. Its path to the synchronizer is bounded to one core period.
-   * - ``fabric_rst_n``
-     - synchronous to ``fabric_clk``, active low
-     - Connect the fabric's HRESETn. The block leaves reset on the same edge as the bus master.
-   * - ``test_mode``, ``scan_en``
-     - static
-     - Both 0 in functional mode and both 1 in scan shift.
-
-The clocks carry 27 ps of setup and 8 ps of hold uncertainty in the block's constraints. The minimum length
-of each reset, and what a reset of one domain alone does, are given in the interface description
-(``interface.rst``). The two resets can be asserted in any order and released in any order. At power-up,
-``fabric_rst_n`` must also stay low for the first few fabric cycles of the core reset, as the interface
-description states.
-
-Pins and port budgets
----------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 40 48
-
-   * - Edge
-     - Ports
-     - Place
-   * - west
-     - ``west_valid``, ``west_data[15:0]``
-     - Mid-height, beside the input register.
-   * - east
-     - ``east_sym_valid``, ``east_sym[5:0]``, ``east_ind_valid``, ``east_ind``
-     - Low on the edge, beside the finger band and the output registers.
-   * - north
-     - ``ahb_*`` (87 pins)
-     - Over the east third of the edge.
-   * - south
-     - ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``, ``test_mode``, ``scan_en``,
-       ``scan_in[7:0]``, ``scan_out[7:0]``
-     - Near the middle of the edge.
-
-The chip must meet these delays at the block's pins, in functional mode at the slow corner. Delays count
-from the mean clock arrival at the block's registers. Every input is assumed driven by
-``BUFx2_ASAP7_75t_R``, and every output drives 5 fF.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 16 16 32
-
-   * - Ports
-     - Clock
-     - Delay
-     - Reason
-   * - ``west_*`` inputs
-     - ``core_clk``
-     - 355 ps
-     - The decimator abuts the west edge.
-   * - ``east_*`` outputs
-     - ``core_clk``
-     - 400 ps
-     - The Viterbi decoder is one routing channel away.
-   * - ``ahb_*`` inputs and outputs
-     - ``fabric_clk``
-     - 1.25 ns
-     - Fabric decode and return path.
-   * - Other inputs and outputs
-     - their own clock
-     - 50% of the period
-     - Resets and test pins. 40% of the period in scan shift for every port.
-
-The block's own side of these budgets is derived in the specification (``specification.rst``). Every
-output comes from a flop. The soft symbol latency from the west port to the east port is fixed, so the
-Viterbi decoder and the slot timer may count on it.
+The layout is being rebuilt with a new power grid (0.544 um M8 straps) and with the scan chains
+ordered by clock leaf after the clock tree. Every coordinate and figure below is read from the views
+of run route-24 (hand-off run handoff-route-24) and must be taken again from the views of the layout
+that you integrate. Note that run route-24 is not signed off (see Not checked).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed and signed-off database.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - File
+     - Contents
+     - Use it for
+   * - ``mangrove_srch.gds``
+     - The layout, top cell ``mangrove_srch``. The SRAM cells are empty.
+     - Chip stream-out, once you have merged the SRAM layouts
+   * - ``mangrove_srch.lef``
+     - Abstract of class BLOCK: outline, signal pins on M4 and M5 at the edges, ``VDD`` and ``VSS``
+       as M9 straps, obstructions over the whole outline on M1 to M8
+     - Chip floorplan, placement and routing
+   * - ``mangrove_srch_func_ss.lib``, ``_func_ff``, ``_shift_ss``, ``_shift_ff``
+     - Timing models per mode and corner, with ``VDD`` and ``VSS`` as supply pins
+     - Chip setup budgets (see Timing models)
+   * - ``mangrove_srch.v``
+     - Netlist without supply pins and without physical-only cells, 71,911 instances with the six
+       SRAMs
+     - Timing with SPEF, simulation, ATPG
+   * - ``mangrove_srch_pg.v``
+     - Netlist with ``VDD`` and ``VSS``, including fillers, taps and decaps, 155,919 instances
+     - LVS and supply-aware checks
+   * - ``mangrove_srch_ss.spef``, ``_tt``, ``_ff``
+     - Parasitics of the routed block
+     - Timing with the netlist
+   * - ``mangrove_srch_func.sdc``, ``_shift.sdc``
+     - The block's constraints per mode, with each port delay counted from the clock pin of a
+       reference register
+     - Timing the block netlist, hold at the block's pins
+   * - ``mangrove_srch_func_ss.sdc``, ``_func_ff``, ``_shift_ss``, ``_shift_ff``
+     - The same per mode and corner, with each port delay counted from the clock edge at the port
+     - Port budgets in numbers, for a reader without the block netlist
+
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction and differ
+only in their header. The reference registers of the mode files need the block netlist. Their names
+and the mean clock arrivals are in each file's header, and both change with every layout. The views of
+run route-24 were written before ``make handoff`` wrote the per-corner SDC files and hold only the two
+files with reference pins.
+
+SRAM macros
+~~~~~~~~~~~
+
+The SRAMs are in the views as abstracts only. You must merge the layouts of the two kit cells below
+from their memory views into the GDS before any chip DRC, LVS or tape-out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 26 14 22 38
 
-   * - View
-     - Contents
-   * - GDS
-     - Full layout with the SRAM macros merged.
-   * - LEF
-     - Abstract with the outline, the pins on their edges, the supply pins as M9 straps and obstructions
-       on M1 to M9.
-   * - Liberty
-     - Timing model of the block in functional mode at the slow and fast corners.
-   * - Netlist
-     - Verilog of the routed design, with scan flops and the chains stitched.
-   * - SPEF
-     - Parasitics of the routed layout.
-   * - SDC
-     - The block's constraints, by mode (``func`` and ``shift``), as used at sign-off.
+   * - Cell
+     - Instances
+     - Size (um)
+     - Use
+   * - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - Sample banks, along the north edge from the west corner
+   * - ``fakeram7_64x28``
+     - 2
+     - 14.63 x 6.0
+     - Result banks, at the east edge
 
-Treat the block as a full obstruction from M1 to M9 and connect the chip's supply mesh to its M9 straps.
+Both macros have a typical view only. The block's timing derates them by 10% at every corner, and
+every figure that rests on their timing or power, including the block's power and IR drop, is an
+estimate. The kit's simulation model of ``fakeram_256x64`` ORs a write into the old word and that of
+``fakeram7_64x28`` is an empty stub, so simulate the block with the project's own models in ``sim/``.
 
-Supplies and power
-------------------
+Pins
+----
 
-The block has one supply domain, ``VDD`` and ``VSS``, at 0.63 V at the slow corner, 0.70 V typical and
-0.77 V at the fast corner. The supply pins are the M9 straps that run over the whole block, and the chip
-should feed as many of them as it can. The block holds its static IR drop within 2% of the supply, 12.6 mV
-per rail at 0.63 V, measured from its M9 pins. That is the block's share alone, so the chip must budget
-its own drop up to those pins separately.
+Each signal pin is a 0.024 x 0.084 um shape at the die edge. West and east pins are on M4, north and
+south pins on M5. Every bus is kept together, with bit 0 at its south or west end. The table gives the
+pin centers along the edge in um from the south-west corner of the die, in run route-24, as printed by
+``scripts/lef_pin_map.py build/handoff/views/mangrove_srch.lef``.
 
-The IR check assumes 2.0 mW for each of the four ``fakeram_256x64`` and 0.5 mW for each of the two
-``fakeram7_64x28`` macros, and the cells at the power of the sustained search workload. The macro models are
-typical-only, so their power is an estimate. SLVT cells are at most 35% of all cells, to keep leakage within
-the modem's budget.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 10 22 22
+
+   * - Port
+     - Pins
+     - Edge
+     - Layer
+     - From
+     - To
+   * - ``west_valid``
+     - 1
+     - west
+     - M4
+     - y 57.228
+     - 
+   * - ``west_data``
+     - 16
+     - west
+     - M4
+     - y 57.324
+     - y 58.764
+   * - ``ahb_hwdata``
+     - 32
+     - north
+     - M5
+     - x 177.516
+     - x 180.492
+   * - ``ahb_haddr``
+     - 12
+     - north
+     - M5
+     - x 182.508
+     - x 183.564
+   * - ``ahb_hwrite``
+     - 1
+     - north
+     - M5
+     - x 186.060
+     - 
+   * - ``ahb_hsize``
+     - 3
+     - north
+     - M5
+     - x 186.444
+     - x 186.636
+   * - ``ahb_hready``
+     - 1
+     - north
+     - M5
+     - x 186.924
+     - 
+   * - ``ahb_hresp``
+     - 1
+     - north
+     - M5
+     - x 187.020
+     - 
+   * - ``ahb_hsel``
+     - 1
+     - north
+     - M5
+     - x 187.116
+     - 
+   * - ``ahb_hreadyout``
+     - 1
+     - north
+     - M5
+     - x 187.212
+     - 
+   * - ``ahb_htrans``
+     - 2
+     - north
+     - M5
+     - x 187.308
+     - x 187.404
+   * - ``ahb_hrdata``
+     - 32
+     - north
+     - M5
+     - x 187.500
+     - x 190.476
+   * - ``ahb_irq``
+     - 1
+     - north
+     - M5
+     - x 190.572
+     - 
+   * - ``east_sym``
+     - 6
+     - east
+     - M4
+     - y 5.292
+     - y 5.772
+   * - ``east_sym_valid``
+     - 1
+     - east
+     - M4
+     - y 5.868
+     - 
+   * - ``east_ind``
+     - 1
+     - east
+     - M4
+     - y 30.060
+     - 
+   * - ``east_ind_valid``
+     - 1
+     - east
+     - M4
+     - y 30.444
+     - 
+   * - ``core_clk``
+     - 1
+     - south
+     - M5
+     - x 88.236
+     - 
+   * - ``scan_en``
+     - 1
+     - south
+     - M5
+     - x 88.332
+     - 
+   * - ``scan_in``
+     - 8
+     - south
+     - M5
+     - x 107.436
+     - x 108.108
+   * - ``scan_out``
+     - 8
+     - south
+     - M5
+     - x 120.492
+     - x 121.164
+   * - ``core_rst_n``
+     - 1
+     - south
+     - M5
+     - x 121.452
+     - 
+   * - ``test_mode``
+     - 1
+     - south
+     - M5
+     - x 121.548
+     - 
+   * - ``fabric_rst_n``
+     - 1
+     - south
+     - M5
+     - x 121.644
+     - 
+   * - ``fabric_clk``
+     - 1
+     - south
+     - M5
+     - x 121.740
+     - 
+
+The pin placer chooses each pin's slot within its group's region on the edge, so the positions move
+from one layout to the next while the edges and layers stay. The regions are given in
+*Mangrove-SRCH specification*, section Pins. The script fails on an abstract that it cannot read
+completely, on a pin that is not on exactly one edge and on a bus split over two edges
+(``python3 scripts/lef_pin_map.py tests/cases/lef_pin_off_edge.lef`` must fail).
+
+Treat the block as a full obstruction from M1 to M8. M9 carries only the supply straps.
+
+Clocks and resets
+-----------------
+
+Both clocks enter at the south edge. ``fabric_clk`` is asynchronous to ``core_clk`` in both modes,
+so you may take it from an unrelated source, and you need not time any path between the two clocks
+at the block's pins. Every crossing is inside the block, through synchronizers and a four-phase
+bridge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 52
+
+   * - Clock
+     - func
+     - shift
+     - Mean arrival at the block's registers, func, run route-24
+   * - ``core_clk``
+     - 0.888 ns (1.125 GHz)
+     - 10 ns
+     - 299.5 ps at SS, 174.1 ps at FF
+   * - ``fabric_clk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - 140.4 ps at SS, 82.3 ps at FF
+
+Port delays count from these mean arrivals, not from the clock pin, so balance the clock of the
+neighboring registers to the block's insertion delay. The timing models give the insertion delay as
+minimum and maximum clock-tree-path arcs. In mode ``shift`` the mean ``core_clk`` arrival is 301.8 ps at
+SS and 177.5 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 18 28
+
+   * - Reset
+     - Type
+     - Minimum length
+     - Effect
+   * - ``core_rst_n``
+     - Asynchronous, active low, through a two-stage synchronizer
+     - 10 core cycles (8.88 ns), or 4 cycles of ``fabric_clk`` (10 ns)
+     - Core domain only
+   * - ``fabric_rst_n``
+     - The bus HRESETn, synchronous to ``fabric_clk``, active low
+     - 6 fabric cycles (15 ns)
+     - Fabric domain, and the core side of the bridge
+
+Keep both clocks running while a reset is low. Every control flop is reset synchronously, because the
+ASAP7 scan flop has no asynchronous reset, and the minimum lengths count clock edges. Each reset may be
+asserted alone. While the core alone is in reset, the fabric registers keep their values,
+``STATUS[2]`` reads 1 and every core-domain access gets ERROR. During a fabric reset alone the core
+goes on with its search and its fingers, and you read ``CORE_STATUS`` afterwards to learn what
+happened. When both are asserted together, each must meet its own minimum, and they may be released in
+either order.
+
+At power-up, ``fabric_rst_n`` must be low on at least the first 5 ``fabric_clk`` edges after
+``core_rst_n`` falls, or after both clocks start if both resets are low from the beginning, so that
+the synchronizer stages and edge detectors, which take no reset, cannot set an interrupt from their
+unknown power-up state. In mode ``shift``, ``test_mode`` holds the synchronized resets inactive. What
+each reset does at the registers is given in *Mangrove-SRCH interface*, section Resets.
+
+Port constraints
+----------------
+
+The hand-off SDC assumes the values below. ``BUFx2_ASAP7_75t_R`` drives every input, the clocks
+included, and every output drives 5 fF. The clocks carry 27 ps of setup and 8 ps of hold uncertainty,
+with 5% early and late derates on cells and nets. The block's side of each budget is derived in
+*Mangrove-SRCH specification*, section Port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 14 22
+
+   * - Ports
+     - Clock
+     - Delay, func
+     - Delay, shift
+     - Note
+   * - ``west_valid``, ``west_data`` in
+     - ``core_clk``
+     - 355 ps
+     - 4 ns
+     - 
+   * - ``east_*`` out
+     - ``core_clk``
+     - 400 ps
+     - 4 ns
+     - 
+   * - ``ahb_*`` in and out
+     - ``fabric_clk``
+     - 1.25 ns
+     - 4 ns
+     - 
+   * - ``scan_in[6:0]`` in, ``scan_out[6:0]`` out
+     - ``core_clk``
+     - 444 ps
+     - 4 ns
+     - 
+   * - ``scan_in[7]``, ``fabric_rst_n`` in, ``scan_out[7]`` out
+     - ``fabric_clk``
+     - 1.25 ns
+     - 4 ns
+     - 
+   * - ``core_rst_n`` in
+     - ``core_clk``
+     - 444 ps
+     - 4 ns
+     - See below
+   * - ``test_mode``, ``scan_en`` in
+     - ``core_clk``
+     - 444 ps
+     - 4 ns
+     - Held at 0 in func, 1 in shift
+
+Every minimum delay is 0. Outside the west, east and AHB budgets the delay is 50% of the period in
+func, and in shift it is 40% of the 10 ns period for every port. In func, ``core_rst_n`` is also
+bounded to 888 ps from the port to the synchronizer, without clock latency, and its hold check is cut.
+In shift it is timed as an ordinary input with hold. ``test_mode`` and ``scan_en`` are held by case
+analysis and have no timed path. Every output comes from a flop.
+
+In the per-corner files an input delay is the value above plus the mean arrival, and an output delay
+the value less it. At func SS, for example, ``west_data`` has a maximum input delay of 654.5 ps and a
+minimum of 299.5 ps from the ``core_clk`` edge at the port.
+
+Timing models
+-------------
+
+Each model holds the block's port arcs in one mode at one corner. The inputs have setup and hold arcs
+to their clock, the outputs clock-to-output arcs and each clock pin its insertion delay. In func,
+``core_rst_n`` has no hold arc. ``ahb_htrans[0]`` has no load inside the block, because NONSEQ and SEQ
+are handled alike, and has no arc. ``VDD`` and ``VSS`` are supply pins with a ``voltage_map`` at the
+corner's voltage (0.63 V at SS, 0.77 V at FF), and a chip netlist without supplies leaves no input
+floating. The models hold no power data, and there is no TT model. Their ``area`` is the cell area
+(12,496 um2 at func SS), not the 22,063 um2 outline, so take the block's size from the abstract.
+
+Use the models for the chip's setup budgets. Take hold at the block's pins from the netlist with SPEF
+and the hand-off SDC, or use the models with a hold margin of at least 62.5 ps. Each model was timed in
+a wrapper against the block itself with the same constraints. The table gives the model's slack less
+the block's, in ps, over both modes and both corners (run handoff-route-24). A positive difference
+means that the model is optimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Port group
+     - Setup
+     - Hold
+   * - ``west_valid``, ``west_data``
+     - +7.5 to +8.6
+     - +15.5 to +35.0
+   * - ``east_*``
+     - +9.9 to +22.7
+     - +23.5 to +35.4
+   * - ``ahb_*`` inputs
+     - +10.7 to +13.7
+     - +8.7 to +20.8
+   * - ``ahb_*`` outputs
+     - +1.1 to +6.0
+     - +18.8 to +30.1
+   * - ``scan_in``
+     - +5.6 to +8.3
+     - +16.6 to +41.5
+   * - ``scan_out``
+     - +9.1 to +23.7
+     - +21.4 to +36.4
+   * - ``core_rst_n``
+     - +246.1 (func SS), +153.8 (func FF), -6.0 to +1.9 (shift)
+     - +19.7 to +42.0 (shift only)
+   * - ``fabric_rst_n``
+     - -35.4 to -6.5
+     - +29.1 to +62.5
+
+Setup agrees within 24 ps except on the two resets. The 888 ps bound on ``core_rst_n`` ignores clock
+latency, whereas the model's setup arc carries the capture latency, so the model does not enforce the
+bound. Time ``core_rst_n`` in func with the netlist and the hand-off SDC. ``fabric_rst_n`` is 35.4 ps
+pessimistic at SS, which was not traced.
+
+Hold is optimistic in every group, by 8.7 to 62.5 ps. In shift at SS the model shows +37.8 ps on
+``core_rst_n``, where the block misses hold by 4.2 ps (-8.3 ps in sign-off, an open item of run
+route-24). The model keeps one clock-to-output table per arc, near the late path, its input hold arcs
+are smaller than the block's, and its clock arcs do not depend on the slew at the clock pin. Every
+setup and hold arc is a single value, whatever the slew at the data pin.
+
+If you write the models again, note two things about ``write_timing_model``:
+
+* Write one corner per session. With several corners loaded, the FF model takes the SS
+  clock-to-output times and hides hold.
+* The tool adds a clock port's driving cell to every arc of that clock. ``scripts/handoff_liberty.tcl``
+  therefore drops the driving cells of ``core_clk`` and ``fabric_clk`` before it writes the model, and
+  you bring your own clock driver into pins of 7.9 fF (``core_clk``) and 8.5 fF (``fabric_clk``) at
+  func SS. The clock arcs ignore the pin's slew, and the model does not see a slow edge at the pin.
+  With the assumed ``BUFx2_ASAP7_75t_R`` on ``core_clk``, the block's registers see 43 ps of driver
+  delay at SS and the model pin 27 ps.
+
+Supplies and power grid
+-----------------------
+
+The block has one supply domain, ``VDD`` and ``VSS``, at 0.63 V at SS, 0.70 V at TT and 0.77 V at FF.
+Its supply pins are vertical M9 straps over the full height of the die. Connect every strap to your
+grid, because the block's IR figure assumes that each one is fed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 16 44
+
+   * - Pin
+     - Straps
+     - Width
+     - Pitch
+     - Left edge of the first and last strap, run route-24
+   * - ``VDD``
+     - 19
+     - 1.6 um
+     - 10.8 um
+     - x 6.18 to 200.58
+   * - ``VSS``
+     - 20
+     - 1.6 um
+     - 10.8 um
+     - x 0.78 to 205.98
+
+Inside the block the cell rails reach the mesh through vertical M5 straps and stacked vias to
+horizontal M8 straps, and M8 reaches M9 through arrays of 5 x 14 cuts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Layer
+     - Width
+     - Pitch per net
+     - Note
+   * - M1, M2 rails
+     - 0.018 um
+     - 0.54 um
+     - Cell rows
+   * - M5 straps
+     - 0.12 um
+     - 5.4 um
+     - Vertical, over the cells and over each SRAM
+   * - M8 straps
+     - 0.544 um
+     - 5.4 um
+     - Horizontal. Run route-24 has 1.6 um straps, which break two DRC rules at the via stacks.
+   * - M9 straps
+     - 1.6 um
+     - 10.8 um
+     - Vertical, the supply pins
+
+The IR budget is 2% of the supply on each rail, 14 mV at 0.70 V. The block is one level, so its whole
+2% is measured from its M9 pins. The drop from your bumps to those pins belongs to the chip and is not
+part of the block's budget. *Mangrove-SRCH specification*, section IR budget, estimates that 1.6 um M9
+straps fed from bumps 50 um apart along them add about 3.4 mV (0.5%). Run route-24 measured 2.94 mV
+(0.42%) on ``VDD`` and 3.11 mV (0.44%) on ``VSS`` at TT, fed at every M9 pin shape. The block drew
+39.6 mW on the sustained workload at TT, 11.7 mW of it in the SRAMs. Both figures are estimates,
+because the SRAM models are typical only and the IR check assumes 2.0 mW for each ``fakeram_256x64``
+and 0.5 mW for each ``fakeram7_64x28``.
+
+Scan
+----
+
+The block has eight scan chains of ``SDFHx1_ASAP7_75t_L``, from ``scan_in[n]`` to ``scan_out[n]``. No
+chain crosses a clock. In mode ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at
+100 MHz, every clock gate is held open and the synchronized resets are held inactive. Because the
+clocks are asynchronous, you may shift the fabric chain with its clock skewed against ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 16 18 22
+
+   * - Chain
+     - Domain
+     - In
+     - Out
+     - Stages, route-24
+     - ``scan_out`` after N shifts
+   * - 0 to 5
+     - ``core_clk``
+     - ``scan_in[0]`` to ``[5]``
+     - ``scan_out[0]`` to ``[5]``
+     - 1,135 each
+     - inverted
+   * - 6
+     - ``core_clk``
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 1,136
+     - true
+   * - 7
+     - ``fabric_clk``
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 118
+     - true
+
+``SDFHx1`` has only a QN output, so every stage inverts. A bit applied at ``scan_in`` is stored
+inverted once for each stage it has passed, and it reaches ``scan_out`` after N shifts inverted N times.
+For a chain of N stages the output therefore equals the input of N shifts earlier when N is even and
+its complement when N is odd. Your ATPG tool reads the inversions from the netlist. A chain test
+pattern must expect the complement on chains of odd length, and a layout that changes a chain's length
+by one also flips its polarity.
+
+The lengths above are read from the chain listing that the flow writes beside the routed database
+(``scan_chains.txt``), and hold for run route-24 only. The listing is not one of the hand-off views, so
+take the order and lengths for ATPG from the listing of the layout that you integrate. From the
+rebuilt layout on, each chain keeps its flops and its last stage after the clock tree and is ordered
+leaf by leaf, so that the stages of one clock leaf follow each other. The chains of run route-24 are
+still in the order of the location stitch after global placement. The routed netlist of run route-24
+shifts a pattern through every stage of all eight chains in the listed order.
+
+Not checked
+-----------
+
+The following were not checked on the views of run route-24:
+
+* The block is not signed off. Hold in scan shift on ``core_rst_n`` (-8.3 ps at SS) and DRC rules
+  M6.W.2 and V7.M7.EN.1 at the supply via stacks are open, and the DRC deck ran on 49 of the die's 242
+  windows only.
+* No DRC or LVS ran on the hand-off GDS, and none with the SRAM layouts merged.
+* The abstract was not placed and routed in a chip, so pin access through the M1 to M8 obstructions,
+  which also cover the pin shapes, was not tried.
+* The supply netlist was linked, not compared against the layout.
+* The models were read by OpenSTA alone. The TT parasitics were read in func only.
+* The SPEF files of the three corners hold the same extraction, so no corner variation of the
+  parasitics is represented.
+* The per-corner SDC files are not read back by the hand-off check.
+* No mode with ``test_mode`` at 1 and ``scan_en`` at 0 (scan capture) is constrained or timed.
+* The IR drop leaves out the package and the chip's own grid, and the SRAM timing, power and IR figures
+  rest on typical-only models.

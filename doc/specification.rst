@@ -878,8 +878,9 @@ the 0.5 mW assumed. Both figures are estimates, because they rest on typical-onl
 Clock tree
 ----------
 
-``core_clk`` enters at the middle of the south edge and feeds one balanced tree. The SRAM clock pins, each
-behind its wrapper's gate, join the register tree rather than a separate macro tree. There is one clock
+``core_clk`` enters on the south edge at x 88.24 um, 42% of the width, and feeds one balanced tree.
+The SRAM clock pins, each behind its wrapper's gate, join the register tree rather than a separate
+macro tree. There is one clock
 gate for each unit enable, covering the window, the lanes, the register file banks, the fingers, capture
 and each SRAM. ``fabric_clk`` also enters from the south and feeds a small tree in the north-east. Flops
 and clock buffers are LVT. Sign-off requires a clock-pin slew of at most 60 ps at the typical corner and

@@ -41,7 +41,9 @@ HANDOFF_LIBERTY = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_MOD
 HANDOFF_FILES = $(HANDOFF_VIEWS)/mangrove_srch.gds $(HANDOFF_VIEWS)/mangrove_srch.lef \
   $(HANDOFF_VIEWS)/mangrove_srch.v $(HANDOFF_VIEWS)/mangrove_srch_pg.v \
   $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF_VIEWS)/mangrove_srch_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS)/mangrove_srch_$(mode).sdc) $(HANDOFF_LIBERTY)
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS)/mangrove_srch_$(mode).sdc \
+    $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(HANDOFF_VIEWS)/mangrove_srch_$(mode)_$(corner).sdc)) \
+  $(HANDOFF_LIBERTY) $(HANDOFF_VIEWS)/mangrove_srch_scan_chains.txt
 
 # An OpenROAD session with its log; the log is printed in part when the session fails
 handoff_openroad = openroad -no_init -no_splash -threads 1 -exit $(1) >$(2) 2>&1 \
@@ -53,8 +55,7 @@ handoff_openroad = openroad -no_init -no_splash -threads 1 -exit $(1) >$(2) 2>&1
 handoff:
 	$(MAKE) -f $(HANDOFF_MAKEFILE) -j$(HANDOFF_JOBS) FLOW_RESULTS=$(FLOW_RESULTS) \
 	  HANDOFF_VIEWS=$(HANDOFF_VIEWS) handoff-views
-	@ls -l $(HANDOFF_FILES) $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),\
-	  $(HANDOFF_VIEWS)/mangrove_srch_$(mode)_$(corner).sdc))
+	@ls -l $(HANDOFF_FILES)
 
 handoff-views: $(HANDOFF_FILES)
 
@@ -84,11 +85,19 @@ $(HANDOFF_VIEWS)/mangrove_srch_%.spef: $(FLOW_RESULTS)/6_final.spef
 	  cat $<; } >$@.part && mv $@.part $@
 
 # Constraints by mode, read on the routed database at SS and FF together
-$(HANDOFF_VIEWS)/mangrove_srch_%.sdc: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
+# Scan chains, in the order of the last stitch
+$(HANDOFF_VIEWS)/mangrove_srch_scan_chains.txt: $(FLOW_RESULTS)/scan_chains.txt
+	@mkdir -p $(@D)
+	{ echo "# mangrove_srch scan chains: chain INDEX DOMAIN LENGTH, then the stages from scan_in to scan_out."; \
+	  echo "# Every stage is an SDFHx1 with QN only, so each stage inverts. Copied by flow/handoff.mk."; \
+	  cat $<; } >$@.part && mv $@.part $@
+
+$(HANDOFF_VIEWS)/mangrove_srch_%.sdc $(HANDOFF_VIEWS)/mangrove_srch_%_ss.sdc $(HANDOFF_VIEWS)/mangrove_srch_%_ff.sdc &: \
+    $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
     $(HANDOFF_PROJECT)/flow/mangrove_srch.sdc $(HANDOFF_PROJECT)/scripts/handoff_sdc.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
 	@echo "handoff: writing the $* constraints"
-	@HANDOFF_ODB=$< HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_MODE=$* HANDOFF_OUT=$@ \
+	@HANDOFF_ODB=$< HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_MODE=$* HANDOFF_OUT=$(@D)/mangrove_srch_$*.sdc \
 	  HANDOFF_RESULTS_NAME=$(notdir $(FLOW_RESULTS)) HANDOFF_SDC=$(HANDOFF_PROJECT)/flow/mangrove_srch.sdc \
 	  HANDOFF_LIBS_SLOW='$(call handoff_libs,SS)' HANDOFF_LIBS_FAST='$(call handoff_libs,FF)' \
 	  $(call handoff_openroad,$(HANDOFF_PROJECT)/scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$*.log)

@@ -12,7 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # that both nets cross the 6 um of free space in each SRAM pin channel and pdngen has no channel
 # to repair. M8 repeats at the same pitch, so that each 6 um result bank is crossed by both nets.
 # The M6 and M7 landing pads of each stack take the M8 strap's width, so M8 is 0.544 um wide: the
-# widest M6 width below the 0.64 um limit, holding seven V7 cuts at 22 nm end enclosure.
+# widest M6 width below the 0.64 um limit. Six cuts a stack keep every V7 cut 11 nm inside its M7
+# pad at both ends, where a full column of seven would sit flush with it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
