@@ -64,6 +64,24 @@ report_worst_slack -min -digits 1
 
 # Repair setup and hold against the propagated clocks
 repair_timing_helper
+
+# Delay core_rst_n into its synchronizer
+# Repair leaves this hold miss (RSZ-0064): the flow holds the pin to the functional 888 ps bound as
+# well, where the placement estimate leaves a few ps of setup. Sign-off checks that bound in func
+# mode, with the hold check cut, and the hold check in scan shift, with a 4 ns setup budget. The
+# first synchronizer stage is clocked about 40 ps after the mean arrival at SS, so one delay cell
+# goes in front of it, kept from later repair.
+set reset_flop [get_cells {u_core_reset_sync.stage[0]$_DFF_P_}]
+set reset_pin [get_pins -of_objects $reset_flop -filter "name == D"]
+set reset_location [[sta::sta_to_db_inst $reset_flop] getLocation]
+puts [format "Reset delay: hold slack %.1f ps before" [get_property $reset_pin slack_min]]
+insert_buffer -buffer_cell $::env(RESET_DELAY_CELL) -net [get_nets -of_objects $reset_pin] \
+  -load_pins $reset_pin -buffer_name reset_delay -net_name reset_delay \
+  -location [list [ord::dbu_to_microns [lindex $reset_location 0]] [ord::dbu_to_microns [lindex $reset_location 1]]]
+set_dont_touch [get_cells reset_delay]
+estimate_parasitics -placement
+puts [format "Reset delay: %s in front of %s, hold slack %.1f ps after" $::env(RESET_DELAY_CELL) \
+  [get_full_name $reset_pin] [get_property $reset_pin slack_min]]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -11,6 +11,30 @@ proc leaf_net {inst} {
   return [[[$inst findITerm CLK] getNet] getName]
 }
 
+proc head_net {block index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  for {set hop 0} {$hop < 4} {incr hop} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $net
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set net $next
+  }
+  error "Scan restitch: no SI pin found behind scan_in\[$index\]"
+}
+
 # Read the chains in the order of the location stitch
 set listing_path $::env(RESULTS_DIR)/scan_chains.txt
 set listing [open $listing_path]
@@ -77,9 +101,9 @@ foreach chain $chains {
   lappend order $tail
 
   # Connect the chain head's net, then each SI to the previous stage's QN
-  # The head net is the one on the first stage's SI, behind the scan_in port buffer. The last stage
-  # keeps its place, so its path to scan_out is not touched.
-  set net [[[lindex $insts 0] findITerm SI] getNet]
+  # The head net is the one that reaches an SI pin from scan_in, behind the port buffer. The last
+  # stage keeps its place, so its path to scan_out is not touched.
+  set net [head_net $block $index]
   foreach inst $order {
     set si [$inst findITerm SI]
     $si disconnect
