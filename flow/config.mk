@@ -68,9 +68,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # run route-24 (11.3 ps), less the 1.6 ps by which sign-off read that hold better than the flow.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
-# The delay cell in front of the reset synchronizer (flow/post_cts.tcl). In run close1 that pin
-# missed hold in scan shift by 15.3 ps at SS and 8.7 at FF, with 54.2 ps of functional setup.
-export RESET_DELAY_CELL = BUFx2_ASAP7_75t_L
+# The delay cells in front of the reset synchronizer (flow/post_cts.tcl). In run close1 that pin
+# missed hold in scan shift by 17.6 ps at SS and 12.8 at FF, with 54.2 ps of functional setup, so
+# the chain aims at about 40 ps at SS and 22 at FF: an LVT and an SLVT BUFx2.
+export RESET_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -56,6 +56,12 @@ read_sdc $::env(MANGROVE_SDC)
 # here is only an artefact of the free pin.
 set_false_path -setup -from [get_ports scan_en]
 
+# Give the SRAM inputs more hold margin
+# Routing cost the SRAM inputs 11 to 15 ps of hold from global route to the routed database (runs
+# route-24 and close1, where a 10 ps margin ended at -0.8 ps on addr_in). In the flow only, their
+# clock pins get 10 ps more hold uncertainty than the constraints give.
+set_clock_uncertainty -hold [expr {8 + 10}] [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == clk"]
+
 # Report the tree before the repair
 estimate_parasitics -placement
 report_clock_skew -digits 1
@@ -69,18 +75,22 @@ repair_timing_helper
 # Repair leaves this hold miss (RSZ-0064): the flow holds the pin to the functional 888 ps bound as
 # well, where the placement estimate leaves a few ps of setup. Sign-off checks that bound in func
 # mode, with the hold check cut, and the hold check in scan shift, with a 4 ns setup budget. The
-# first synchronizer stage is clocked about 40 ps after the mean arrival at SS, so one delay cell
-# goes in front of it, kept from later repair.
+# first synchronizer stage is clocked about 40 ps after the mean arrival at SS, so a short chain of
+# delay cells goes in front of it, kept from later repair.
 set reset_flop [get_cells {u_core_reset_sync.stage[0]$_DFF_P_}]
 set reset_pin [get_pins -of_objects $reset_flop -filter "name == D"]
 set reset_location [[sta::sta_to_db_inst $reset_flop] getLocation]
+set reset_xy [list [ord::dbu_to_microns [lindex $reset_location 0]] [ord::dbu_to_microns [lindex $reset_location 1]]]
 puts [format "Reset delay: hold slack %.1f ps before" [get_property $reset_pin slack_min]]
-insert_buffer -buffer_cell $::env(RESET_DELAY_CELL) -net [get_nets -of_objects $reset_pin] \
-  -load_pins $reset_pin -buffer_name reset_delay -net_name reset_delay \
-  -location [list [ord::dbu_to_microns [lindex $reset_location 0]] [ord::dbu_to_microns [lindex $reset_location 1]]]
-set_dont_touch [get_cells reset_delay]
+set index 0
+foreach cell $::env(RESET_DELAY_CELLS) {
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects $reset_pin] -load_pins $reset_pin \
+    -buffer_name reset_delay_$index -net_name reset_delay_$index -location $reset_xy
+  set_dont_touch [get_cells reset_delay_$index]
+  incr index
+}
 estimate_parasitics -placement
-puts [format "Reset delay: %s in front of %s, hold slack %.1f ps after" $::env(RESET_DELAY_CELL) \
+puts [format "Reset delay: %s in front of %s, hold slack %.1f ps after" $::env(RESET_DELAY_CELLS) \
   [get_full_name $reset_pin] [get_property $reset_pin slack_min]]
 detailed_placement
 check_placement -verbose
