@@ -979,11 +979,13 @@ estimates, because they rest on the typical-only models.
 Hold margin
 ~~~~~~~~~~~
 
-The flow repairs hold at the tree step and again after global route, in both cases to 10 ps above the
-8 ps uncertainty of the constraints. In run route-24 the worst hold slack fell by 11.3 ps from global
-route (+15.1 ps, placement and global-route parasitics) to the routed database (+3.8 ps, extracted),
-and sign-off read the routed database 1.6 ps better than the flow (+5.4 ps at FF). The margin covers
-the difference, 9.7 ps, rounded up. The 20 ps used before added hold buffers for no measured need.
+The flow repairs hold at the tree step and again after global route, to a margin above the 8 ps
+uncertainty of the constraints. The margin is what hold lost between the flow's last repair and
+sign-off at FF. Run route-24 was repaired to 20 ps and signed off at +5.4 ps on an SRAM data pin,
+14.6 ps less. Run close1 was repaired to 10 ps and signed off at -0.1 ps on a west input register
+and -0.8 ps on two SRAM address pins, up to 10.8 ps less. The flow margin is 15 ps, the 10.8 ps of
+close1 with 4 ps for the spread between runs. The SRAM inputs lost the most in both runs, so the
+flow alone gives their clock pins 10 ps more hold uncertainty, 25 ps of margin in all.
 
 Area and outline
 ~~~~~~~~~~~~~~~~

@@ -64,9 +64,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-# The hold margin covers what the worst hold path lost from global route to the routed database in
-# run route-24 (11.3 ps), less the 1.6 ps by which sign-off read that hold better than the flow.
-export HOLD_SLACK_MARGIN = 10
+# The hold margin covers what hold lost from the flow's global-route repair to sign-off at FF: up
+# to 10.8 ps in run close1 (west_data and SRAM address pins, repaired to 10 ps and signed off at
+# -0.1 and -0.8), with 4 ps more for the spread between runs.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 # The delay cells in front of the reset synchronizer (flow/post_cts.tcl). In run close1 that pin
 # missed hold in scan shift by 17.6 ps at SS and 12.8 at FF, with 54.2 ps of functional setup, so

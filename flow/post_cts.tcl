@@ -57,9 +57,9 @@ read_sdc $::env(MANGROVE_SDC)
 set_false_path -setup -from [get_ports scan_en]
 
 # Give the SRAM inputs more hold margin
-# Routing cost the SRAM inputs 11 to 15 ps of hold from global route to the routed database (runs
-# route-24 and close1, where a 10 ps margin ended at -0.8 ps on addr_in). In the flow only, their
-# clock pins get 10 ps more hold uncertainty than the constraints give.
+# Routing cost the SRAM inputs up to 14.6 ps of hold from the flow's repair to sign-off (run
+# route-24, repaired to 20 ps and signed off at +5.4 ps). In the flow only, their clock pins get
+# 10 ps more hold uncertainty than the constraints give.
 set_clock_uncertainty -hold [expr {8 + 10}] [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == clk"]
 
 # Report the tree before the repair
