@@ -54,3 +54,14 @@ Area is the standard-cell area without macros.
      - 71,905 placed
      - 9,594
      - :doc:`route-24`
+   * - close1
+     - as trial-24
+     - GDS and full sign-off
+     - +12.4 func SS (sign-off)
+     - 0
+     - -0.8 func FF (SRAM address); -17.6 shift SS (core_rst_n)
+     - 0 (global route)
+     - 0 router; 0 deck markers beyond a stock block in 49 of 242 windows
+     - 66,718 placed
+     - 9,217
+     - :doc:`close1`
