@@ -6,6 +6,7 @@ include scripts/own_checks.mk
 include flow/handoff.mk
 
 PLACED := $(FLOW_RESULTS)/3_3_place_gp.odb
+RUN_NAME ?= signoff
 PYTHON_EXE ?= python3
 
 .PHONY: ci bench mutants coverage revisit place early check-floorplan rf-slack signoff ir-map tables clean
@@ -53,9 +54,9 @@ signoff: flow-gds check-floorplan
 # Timing by mode, corner and clock, and the ten worst functional paths, from the last full sign-off
 tables:
 	mkdir -p build/tables
-	$(PYTHON_EXE) scripts/timing_table.py build/signoff/full --rst build/tables/timing.rst
+	$(PYTHON_EXE) scripts/timing_table.py build/signoff/full --rst build/tables/timing.rst --run $(RUN_NAME)
 	WORST_ODB=$(FLOW_RESULTS)/6_final.odb WORST_SPEF=build/signoff/full/parasitics/SS.spef \
-	  WORST_RST=build/tables/worst_paths.rst openroad -no_init -no_splash -threads 2 -exit scripts/worst_paths.tcl
+	  WORST_RST=build/tables/worst_paths.rst WORST_RUN=$(RUN_NAME) openroad -no_init -no_splash -threads 2 -exit scripts/worst_paths.tcl
 
 # Everything that continuous integration runs
 ci: bench coverage revisit mutants place early check-floorplan xcheck scan-shift vt-share

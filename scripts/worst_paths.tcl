@@ -5,7 +5,7 @@
 set project [file dirname [file dirname [file normalize [info script]]]]
 set results $project/build/flow/results/asap7/mangrove_srch/base
 set database [expr {[info exists ::env(WORST_ODB)] ? $::env(WORST_ODB) : "$results/6_final.odb"}]
-set parasitics [expr {[info exists ::env(WORST_SPEF)] ? $::env(WORST_SPEF) : "$project/build/signoff/full3/parasitics/SS.spef"}]
+set parasitics [expr {[info exists ::env(WORST_SPEF)] ? $::env(WORST_SPEF) : "$project/build/signoff/full/parasitics/SS.spef"}]
 set table [expr {[info exists ::env(WORST_RST)] ? $::env(WORST_RST) : "$project/build/tables/worst_paths.rst"}]
 set run [expr {[info exists ::env(WORST_RUN)] ? $::env(WORST_RUN) : [file tail [file dirname [file dirname $parasitics]]]}]
 set count [expr {[info exists ::env(WORST_COUNT)] ? $::env(WORST_COUNT) : 10}]
