@@ -69,10 +69,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # -0.1 and -0.8), with 4 ps more for the spread between runs.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
-# The delay cells in front of the reset synchronizer (flow/post_cts.tcl). In run close1 that pin
-# missed hold in scan shift by 17.6 ps at SS and 12.8 at FF, with 54.2 ps of functional setup, so
-# the chain aims at about 40 ps at SS and 22 at FF: an LVT and an SLVT BUFx2.
-export RESET_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+# The delay cell in front of the reset synchronizer (flow/post_cts.tcl). In run close1 that pin
+# missed hold in scan shift by 17.6 ps at SS and 12.8 at FF, with 54.2 ps of functional setup. One
+# LVT BUFx2 gives about 25 ps at SS, and hold repair adds the rest.
+export RESET_DELAY_CELLS = BUFx2_ASAP7_75t_L
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

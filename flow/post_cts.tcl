@@ -56,6 +56,14 @@ read_sdc $::env(MANGROVE_SDC)
 # here is only an artefact of the free pin.
 set_false_path -setup -from [get_ports scan_en]
 
+# Leave core_rst_n out of setup repair
+# The flow holds the pin to the functional 888 ps bound and keeps its hold check, which only scan
+# shift needs. With the bound in place, repair refused the hold fix (RSZ-0064) and global-route
+# repair bought back the delay cells' setup, so the pin missed shift hold by 17.6 ps at SS in run
+# close1. The placement estimate of that bound was 49 ps worse than sign-off's (+4.9 against +54.2),
+# and sign-off still checks it in func mode.
+set_false_path -setup -from [get_ports core_rst_n]
+
 # Give the SRAM inputs more hold margin
 # Routing cost the SRAM inputs up to 14.6 ps of hold from the flow's repair to sign-off (run
 # route-24, repaired to 20 ps and signed off at +5.4 ps). In the flow only, their clock pins get
@@ -75,8 +83,8 @@ repair_timing_helper
 # Repair leaves this hold miss (RSZ-0064): the flow holds the pin to the functional 888 ps bound as
 # well, where the placement estimate leaves a few ps of setup. Sign-off checks that bound in func
 # mode, with the hold check cut, and the hold check in scan shift, with a 4 ns setup budget. The
-# first synchronizer stage is clocked about 40 ps after the mean arrival at SS, so a short chain of
-# delay cells goes in front of it, kept from later repair.
+# first synchronizer stage is clocked about 40 ps after the mean arrival at SS, so a delay cell goes
+# in front of it, kept from later repair, and hold repair adds what the pin still needs.
 set reset_flop [get_cells {u_core_reset_sync.stage[0]$_DFF_P_}]
 set reset_pin [get_pins -of_objects $reset_flop -filter "name == D"]
 set reset_location [[sta::sta_to_db_inst $reset_flop] getLocation]
