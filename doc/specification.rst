@@ -494,6 +494,14 @@ In mode ``func``, ``test_mode`` and ``scan_en`` are 0. In mode ``shift`` both ar
 100 MHz, every clock gate is held open through its test enable and the synchronized resets are held
 inactive by ``test_mode``.
 
+In func mode ``core_rst_n`` is bounded to 888 ps from the port, with the 444 ps input budget counted
+from the mean clock arrival, and has no hold check. In scan shift it is an ordinary input of the shift
+clock, with a hold check against a minimum input delay of 0. The first synchronizer stage is clocked
+about 40 ps after the mean arrival at SS, so that check needs delay in front of the stage that the
+functional bound can just afford (54.2 ps of setup in run close1). The flow therefore places one
+BUFx2 there after the clock tree and leaves the pin out of its own setup repair, so that hold repair
+can add the rest. Sign-off checks both.
+
 Scan
 ~~~~
 

@@ -65,3 +65,14 @@ Area is the standard-cell area without macros.
      - 66,718 placed
      - 9,217
      - :doc:`close1`
+   * - close3
+     - as trial-24
+     - global route (stopped)
+     - -40.0 flow mode after the tree (core_rst_n bound)
+     - not read
+     - -8.1 at global route (core_rst_n, flow mode)
+     - 0
+     - not routed
+     - 67,989 after the tree
+     - not read
+     - :doc:`close3`
