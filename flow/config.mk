@@ -69,10 +69,13 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # -0.1 and -0.8), with 4 ps more for the spread between runs.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
-# The delay cell in front of the reset synchronizer (flow/post_cts.tcl). In run close1 that pin
-# missed hold in scan shift by 17.6 ps at SS and 12.8 at FF, with 54.2 ps of functional setup. One
-# LVT BUFx2 gives about 25 ps at SS, and hold repair adds the rest.
-export RESET_DELAY_CELLS = BUFx2_ASAP7_75t_L
+# The delay cells in front of the reset synchronizer (flow/post_cts.tcl), about 40 ps at SS: an LVT
+# BUFx2 gives about 25 ps there and an SLVT one about 18.
+export RESET_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+
+# Repair slew to 10% below the Liberty limit: 17 pins of one 80-load net ended at 330 ps against
+# 320 ps after detailed routing in run close4.
+export SLEW_MARGIN = 10
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

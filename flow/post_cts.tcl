@@ -56,13 +56,13 @@ read_sdc $::env(MANGROVE_SDC)
 # here is only an artefact of the free pin.
 set_false_path -setup -from [get_ports scan_en]
 
-# Leave core_rst_n out of setup repair
+# Leave core_rst_n to its delay cells
 # The flow holds the pin to the functional 888 ps bound and keeps its hold check, which only scan
-# shift needs. With the bound in place, repair refused the hold fix (RSZ-0064) and global-route
-# repair bought back the delay cells' setup, so the pin missed shift hold by 17.6 ps at SS in run
-# close1. The placement estimate of that bound was 49 ps worse than sign-off's (+4.9 against +54.2),
-# and sign-off still checks it in func mode.
+# shift needs, and its estimates of both missed sign-off's by tens of ps. With the bound in place,
+# repair left the hold miss (-17.6 ps at SS in run close1); with the bound cut, hold repair added
+# 88 ps and broke the bound by 28.9 ps (run close4). The pin is left to the delay cells below.
 set_false_path -setup -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
 
 # Give the SRAM inputs more hold margin
 # Routing cost the SRAM inputs up to 14.6 ps of hold from the flow's repair to sign-off (run
@@ -80,26 +80,28 @@ report_worst_slack -min -digits 1
 repair_timing_helper
 
 # Delay core_rst_n into its synchronizer
-# Repair leaves this hold miss (RSZ-0064): the flow holds the pin to the functional 888 ps bound as
-# well, where the placement estimate leaves a few ps of setup. Sign-off checks that bound in func
-# mode, with the hold check cut, and the hold check in scan shift, with a 4 ns setup budget. The
-# first synchronizer stage is clocked about 40 ps after the mean arrival at SS, so a delay cell goes
-# in front of it, kept from later repair, and hold repair adds what the pin still needs.
+# In scan shift the first synchronizer stage is clocked about 40 ps after the mean arrival at SS.
+# Sign-off of run close1 left a window of 54.2 ps of functional setup against 17.6 ps (SS) and
+# 12.8 ps (FF) of missing shift hold, so the cells aim at about 40 ps at SS. They and the port
+# buffer that drives them are kept from later repair.
 set reset_flop [get_cells {u_core_reset_sync.stage[0]$_DFF_P_}]
 set reset_pin [get_pins -of_objects $reset_flop -filter "name == D"]
+set reset_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $reset_pin] -filter "direction == output"]]
+set_dont_touch $reset_driver
 set reset_location [[sta::sta_to_db_inst $reset_flop] getLocation]
 set reset_xy [list [ord::dbu_to_microns [lindex $reset_location 0]] [ord::dbu_to_microns [lindex $reset_location 1]]]
-puts [format "Reset delay: hold slack %.1f ps before" [get_property $reset_pin slack_min]]
 set index 0
 foreach cell $::env(RESET_DELAY_CELLS) {
   insert_buffer -buffer_cell $cell -net [get_nets -of_objects $reset_pin] -load_pins $reset_pin \
     -buffer_name reset_delay_$index -net_name reset_delay_$index -location $reset_xy
-  set_dont_touch [get_cells reset_delay_$index]
+  set delay_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $reset_pin] -filter "direction == output"]]
+  set_dont_touch $delay_cell
+  puts "Reset delay: [get_full_name $delay_cell] ($cell) kept from repair"
   incr index
 }
 estimate_parasitics -placement
-puts [format "Reset delay: %s in front of %s, hold slack %.1f ps after" $::env(RESET_DELAY_CELLS) \
-  [get_full_name $reset_pin] [get_property $reset_pin slack_min]]
+puts [format "Reset delay: %s after %s, in front of %s" $::env(RESET_DELAY_CELLS) \
+  [get_full_name $reset_driver] [get_full_name $reset_pin]]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
