@@ -76,3 +76,14 @@ Area is the standard-cell area without macros.
      - 67,989 after the tree
      - not read
      - :doc:`close3`
+   * - close4
+     - as trial-24
+     - GDS and full sign-off
+     - -28.9 func SS on core_rst_n; +12.6 elsewhere (sign-off)
+     - -28.9
+     - +1.9 func FF; +62.0 shift SS (core_rst_n)
+     - 0 (global route)
+     - 0 router; 0 deck markers beyond a stock block in 49 of 242 windows
+     - 67,265 placed
+     - 9,257
+     - :doc:`close4`
