@@ -72,10 +72,12 @@ export SETUP_SLACK_MARGIN = 0
 # The delay cells in front of the reset synchronizer (flow/post_cts.tcl), about 40 ps at SS: an LVT
 # BUFx2 gives about 25 ps there and an SLVT one about 18.
 export RESET_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+export RESET_PORT_CELL = BUFx12f_ASAP7_75t_SL
 
-# Repair slew to 10% below the Liberty limit: 17 pins of one 80-load net ended at 330 ps against
-# 320 ps after detailed routing in run close4.
-export SLEW_MARGIN = 10
+# Repair slew to 20% below the Liberty limit. One 80-load net ended at 330 ps against 320 ps after
+# detailed routing in run close4, and at 329 ps with a 10% margin in the first release attempt: the
+# flow's estimate of it was at least 14% low.
+export SLEW_MARGIN = 20
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

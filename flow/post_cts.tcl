@@ -82,22 +82,29 @@ repair_timing_helper
 # Delay core_rst_n into its synchronizer
 # In scan shift the first synchronizer stage is clocked about 40 ps after the mean arrival at SS.
 # Sign-off of run close1 left a window of 54.2 ps of functional setup against 17.6 ps (SS) and
-# 12.8 ps (FF) of missing shift hold, so the cells aim at about 40 ps at SS. They and the port
-# buffer that drives them are kept from later repair.
+# 12.8 ps (FF) of missing shift hold, so the cells aim at about 40 ps at SS. That run's port buffer
+# was a BUFx12f, which the chain needs for a sharp edge; the port buffer is set to it, and it and
+# the cells are kept from later repair. The new cells are tied to the supplies at once.
 set reset_flop [get_cells {u_core_reset_sync.stage[0]$_DFF_P_}]
 set reset_pin [get_pins -of_objects $reset_flop -filter "name == D"]
 set reset_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $reset_pin] -filter "direction == output"]]
+replace_cell $reset_driver [get_lib_cells */$::env(RESET_PORT_CELL)]
+estimate_parasitics -placement
 set_dont_touch $reset_driver
 set reset_location [[sta::sta_to_db_inst $reset_flop] getLocation]
 set reset_xy [list [ord::dbu_to_microns [lindex $reset_location 0]] [ord::dbu_to_microns [lindex $reset_location 1]]]
 set index 0
+set delay_cells {}
 foreach cell $::env(RESET_DELAY_CELLS) {
   insert_buffer -buffer_cell $cell -net [get_nets -of_objects $reset_pin] -load_pins $reset_pin \
     -buffer_name reset_delay_$index -net_name reset_delay_$index -location $reset_xy
-  set delay_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $reset_pin] -filter "direction == output"]]
-  set_dont_touch $delay_cell
-  puts "Reset delay: [get_full_name $delay_cell] ($cell) kept from repair"
+  lappend delay_cells [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $reset_pin] -filter "direction == output"]]
   incr index
+}
+global_connect
+foreach delay_cell $delay_cells {
+  set_dont_touch $delay_cell
+  puts "Reset delay: [get_full_name $delay_cell] kept from repair"
 }
 estimate_parasitics -placement
 puts [format "Reset delay: %s after %s, in front of %s" $::env(RESET_DELAY_CELLS) \
