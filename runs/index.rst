@@ -87,3 +87,14 @@ Area is the standard-cell area without macros.
      - 67,265 placed
      - 9,257
      - :doc:`close4`
+   * - release-attempt1
+     - as trial-24
+     - make signoff, clean checkout of df1d9a1
+     - -31.8 func SS on core_rst_n (sign-off)
+     - -31.8
+     - +5.5
+     - 0 (global route)
+     - 0 router; 0 deck markers beyond a stock block in 49 of 242 windows
+     - 67,331 (SLVT share count)
+     - 9,260
+     - :doc:`release-attempt1`
