@@ -88,7 +88,7 @@ repair_timing_helper
 set reset_flop [get_cells {u_core_reset_sync.stage[0]$_DFF_P_}]
 set reset_pin [get_pins -of_objects $reset_flop -filter "name == D"]
 set reset_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $reset_pin] -filter "direction == output"]]
-replace_cell $reset_driver [get_lib_cells */$::env(RESET_PORT_CELL)]
+replace_cell $reset_driver [lindex [get_lib_cells */$::env(RESET_PORT_CELL)] 0]
 estimate_parasitics -placement
 set_dont_touch $reset_driver
 set reset_location [[sta::sta_to_db_inst $reset_flop] getLocation]
