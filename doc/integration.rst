@@ -7,10 +7,10 @@ Viterbi decoder on its east side and the AHB-Lite fabric on its north side. Its 
 pins enter from the south. You take it as the hand-off views that ``make handoff`` writes from the
 routed layout.
 
-The layout is being rebuilt with a new power grid (0.544 um M8 straps) and with the scan chains
-ordered by clock leaf after the clock tree. Every coordinate and figure below is read from the views
-of run route-24 (hand-off run handoff-route-24) and must be taken again from the views of the layout
-that you integrate. Note that run route-24 is not signed off (see Not checked).
+Every coordinate and figure below comes from run release-attempt1 and its hand-off views, unless the
+text names another run. The release layout rebuilds the same design with a fix to the reset path and to
+slew, so compare the pin coordinates and chain lengths below with its views before you use them.
+Note that run release-attempt1 is not signed off (see Not checked).
 
 Hand-off views
 --------------
@@ -33,11 +33,11 @@ Hand-off views
      - Timing models per mode and corner, with ``VDD`` and ``VSS`` as supply pins
      - Chip setup budgets (see Timing models)
    * - ``mangrove_srch.v``
-     - Netlist without supply pins and without physical-only cells, 71,911 instances with the six
+     - Netlist without supply pins and without physical-only cells, 67,337 instances with the six
        SRAMs
      - Timing with SPEF, simulation, ATPG
    * - ``mangrove_srch_pg.v``
-     - Netlist with ``VDD`` and ``VSS``, including fillers, taps and decaps, 155,919 instances
+     - Netlist with ``VDD`` and ``VSS``, including fillers, taps and decaps, 151,482 instances
      - LVS and supply-aware checks
    * - ``mangrove_srch_ss.spef``, ``_tt``, ``_ff``
      - Parasitics of the routed block
@@ -49,12 +49,13 @@ Hand-off views
    * - ``mangrove_srch_func_ss.sdc``, ``_func_ff``, ``_shift_ss``, ``_shift_ff``
      - The same per mode and corner, with each port delay counted from the clock edge at the port
      - Port budgets in numbers, for a reader without the block netlist
+   * - ``mangrove_srch_scan_chains.txt``
+     - Domain, length and stages of each scan chain, from ``scan_in`` to ``scan_out``
+     - ATPG (see Scan)
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction and differ
 only in their header. The reference registers of the mode files need the block netlist. Their names
-and the mean clock arrivals are in each file's header, and both change with every layout. The views of
-run route-24 were written before ``make handoff`` wrote the per-corner SDC files and hold only the two
-files with reference pins.
+and the mean clock arrivals are in each file's header, and both change with every layout.
 
 SRAM macros
 ~~~~~~~~~~~
@@ -89,8 +90,8 @@ Pins
 
 Each signal pin is a 0.024 x 0.084 um shape at the die edge. West and east pins are on M4, north and
 south pins on M5. Every bus is kept together, with bit 0 at its south or west end. The table gives the
-pin centers along the edge in um from the south-west corner of the die, in run route-24, as printed by
-``scripts/lef_pin_map.py build/handoff/views/mangrove_srch.lef``.
+pin centers along the edge in um from the south-west corner of the die, in run release-attempt1, as
+printed by ``python3 scripts/lef_pin_map.py build/handoff/views/mangrove_srch.lef``.
 
 .. list-table::
    :header-rows: 1
@@ -253,8 +254,8 @@ pin centers along the edge in um from the south-west corner of the die, in run r
      - x 121.740
      - 
 
-The pin placer chooses each pin's slot within its group's region on the edge, so the positions move
-from one layout to the next while the edges and layers stay. The regions are given in
+The pin placer chooses each pin's slot within its group's region on the edge, so the positions can
+move from one layout to the next while the edges and layers stay. The regions are given in
 *Mangrove-SRCH specification*, section Pins. The script fails on an abstract that it cannot read
 completely, on a pin that is not on exactly one edge and on a bus split over two edges
 (``python3 scripts/lef_pin_map.py tests/cases/lef_pin_off_edge.lef`` must fail).
@@ -276,20 +277,20 @@ bridge.
    * - Clock
      - func
      - shift
-     - Mean arrival at the block's registers, func, run route-24
+     - Mean arrival at the block's registers, func, run release-attempt1
    * - ``core_clk``
      - 0.888 ns (1.125 GHz)
      - 10 ns
-     - 299.5 ps at SS, 174.1 ps at FF
+     - 301.3 ps at SS, 175.1 ps at FF
    * - ``fabric_clk``
      - 2.5 ns (400 MHz)
      - 10 ns
-     - 140.4 ps at SS, 82.3 ps at FF
+     - 139.6 ps at SS, 81.9 ps at FF
 
 Port delays count from these mean arrivals, not from the clock pin, so balance the clock of the
 neighboring registers to the block's insertion delay. The timing models give the insertion delay as
-minimum and maximum clock-tree-path arcs. In mode ``shift`` the mean ``core_clk`` arrival is 301.8 ps at
-SS and 177.5 ps at FF.
+minimum and maximum clock-tree-path arcs. In mode ``shift`` the mean ``core_clk`` arrival is 303.6 ps at
+SS and 178.7 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -382,8 +383,8 @@ In shift it is timed as an ordinary input with hold. ``test_mode`` and ``scan_en
 analysis and have no timed path. Every output comes from a flop.
 
 In the per-corner files an input delay is the value above plus the mean arrival, and an output delay
-the value less it. At func SS, for example, ``west_data`` has a maximum input delay of 654.5 ps and a
-minimum of 299.5 ps from the ``core_clk`` edge at the port.
+the value less it. At func SS, for example, ``west_data`` has a maximum input delay of 656.3 ps and a
+minimum of 301.3 ps from the ``core_clk`` edge at the port.
 
 Timing models
 -------------
@@ -394,13 +395,13 @@ to their clock, the outputs clock-to-output arcs and each clock pin its insertio
 are handled alike, and has no arc. ``VDD`` and ``VSS`` are supply pins with a ``voltage_map`` at the
 corner's voltage (0.63 V at SS, 0.77 V at FF), and a chip netlist without supplies leaves no input
 floating. The models hold no power data, and there is no TT model. Their ``area`` is the cell area
-(12,496 um2 at func SS), not the 22,063 um2 outline, so take the block's size from the abstract.
+(12,160 um2 in every model), not the 22,063 um2 outline, so take the block's size from the abstract.
 
 Use the models for the chip's setup budgets. Take hold at the block's pins from the netlist with SPEF
 and the hand-off SDC, or use the models with a hold margin of at least 62.5 ps. Each model was timed in
 a wrapper against the block itself with the same constraints. The table gives the model's slack less
-the block's, in ps, over both modes and both corners (run handoff-route-24). A positive difference
-means that the model is optimistic.
+the block's, in ps, over both modes and both corners, from the hand-off check of run release-attempt1.
+A positive difference means that the model is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -410,40 +411,41 @@ means that the model is optimistic.
      - Setup
      - Hold
    * - ``west_valid``, ``west_data``
-     - +7.5 to +8.6
-     - +15.5 to +35.0
+     - +7.1 to +8.5
+     - +17.0 to +38.1
    * - ``east_*``
-     - +9.9 to +22.7
-     - +23.5 to +35.4
+     - +10.2 to +23.4
+     - +23.2 to +35.4
    * - ``ahb_*`` inputs
-     - +10.7 to +13.7
-     - +8.7 to +20.8
+     - +10.1 to +12.5
+     - +7.6 to +19.8
    * - ``ahb_*`` outputs
-     - +1.1 to +6.0
-     - +18.8 to +30.1
+     - +1.0 to +5.8
+     - +18.8 to +29.7
    * - ``scan_in``
-     - +5.6 to +8.3
-     - +16.6 to +41.5
+     - +4.9 to +8.4
+     - +16.3 to +38.2
    * - ``scan_out``
-     - +9.1 to +23.7
-     - +21.4 to +36.4
+     - +8.4 to +24.1
+     - +21.4 to +31.8
    * - ``core_rst_n``
-     - +246.1 (func SS), +153.8 (func FF), -6.0 to +1.9 (shift)
-     - +19.7 to +42.0 (shift only)
+     - +249.5 (func SS), +155.5 (func FF), +1.6 to +6.2 (shift)
+     - +19.1 to +41.9 (shift only)
    * - ``fabric_rst_n``
-     - -35.4 to -6.5
-     - +29.1 to +62.5
+     - -36.7 to -7.4
+     - +28.8 to +62.5
 
-Setup agrees within 24 ps except on the two resets. The 888 ps bound on ``core_rst_n`` ignores clock
+Setup agrees within 24.1 ps except on the two resets. The 888 ps bound on ``core_rst_n`` ignores clock
 latency, whereas the model's setup arc carries the capture latency, so the model does not enforce the
-bound. Time ``core_rst_n`` in func with the netlist and the hand-off SDC. ``fabric_rst_n`` is 35.4 ps
-pessimistic at SS, which was not traced.
+bound. At func SS the block misses the bound by 31.8 ps, where the model shows +217.7 ps. Time
+``core_rst_n`` in func with the netlist and the hand-off SDC. ``fabric_rst_n`` is 36.7 ps pessimistic
+at SS, which was not traced.
 
-Hold is optimistic in every group, by 8.7 to 62.5 ps. In shift at SS the model shows +37.8 ps on
-``core_rst_n``, where the block misses hold by 4.2 ps (-8.3 ps in sign-off, an open item of run
-route-24). The model keeps one clock-to-output table per arc, near the late path, its input hold arcs
-are smaller than the block's, and its clock arcs do not depend on the slew at the clock pin. Every
-setup and hold arc is a single value, whatever the slew at the data pin.
+Hold is optimistic in every group, by 7.6 to 62.5 ps. In shift at SS the model shows +110.3 ps on
+``core_rst_n`` against the block's +68.4 ps. The model keeps one clock-to-output table per arc, near
+the late path, its input hold arcs are smaller than the block's, and its clock arcs do not depend on
+the slew at the clock pin. Every setup and hold arc is a single value, whatever the slew at the data
+pin.
 
 If you write the models again, note two things about ``write_timing_model``:
 
@@ -451,10 +453,10 @@ If you write the models again, note two things about ``write_timing_model``:
   clock-to-output times and hides hold.
 * The tool adds a clock port's driving cell to every arc of that clock. ``scripts/handoff_liberty.tcl``
   therefore drops the driving cells of ``core_clk`` and ``fabric_clk`` before it writes the model, and
-  you bring your own clock driver into pins of 7.9 fF (``core_clk``) and 8.5 fF (``fabric_clk``) at
+  you bring your own clock driver into pins of 8.1 fF (``core_clk``) and 8.4 fF (``fabric_clk``) at
   func SS. The clock arcs ignore the pin's slew, and the model does not see a slow edge at the pin.
-  With the assumed ``BUFx2_ASAP7_75t_R`` on ``core_clk``, the block's registers see 43 ps of driver
-  delay at SS and the model pin 27 ps.
+  With the assumed ``BUFx2_ASAP7_75t_R`` on ``core_clk``, the block's registers see 44 ps of driver
+  delay at SS and the model pin 29 ps.
 
 Supplies and power grid
 -----------------------
@@ -471,7 +473,7 @@ grid, because the block's IR figure assumes that each one is fed.
      - Straps
      - Width
      - Pitch
-     - Left edge of the first and last strap, run route-24
+     - Left edge of the first and last strap, run release-attempt1
    * - ``VDD``
      - 19
      - 1.6 um
@@ -484,7 +486,8 @@ grid, because the block's IR figure assumes that each one is fed.
      - x 0.78 to 205.98
 
 Inside the block the cell rails reach the mesh through vertical M5 straps and stacked vias to
-horizontal M8 straps, and M8 reaches M9 through arrays of 5 x 14 cuts.
+horizontal M8 straps, with six cuts on each via level of a stack, and M8 reaches M9 through arrays of
+5 x 14 cuts.
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +508,7 @@ horizontal M8 straps, and M8 reaches M9 through arrays of 5 x 14 cuts.
    * - M8 straps
      - 0.544 um
      - 5.4 um
-     - Horizontal. Run route-24 has 1.6 um straps, which break two DRC rules at the via stacks.
+     - Horizontal
    * - M9 straps
      - 1.6 um
      - 10.8 um
@@ -514,11 +517,12 @@ horizontal M8 straps, and M8 reaches M9 through arrays of 5 x 14 cuts.
 The IR budget is 2% of the supply on each rail, 14 mV at 0.70 V. The block is one level, so its whole
 2% is measured from its M9 pins. The drop from your bumps to those pins belongs to the chip and is not
 part of the block's budget. *Mangrove-SRCH specification*, section IR budget, estimates that 1.6 um M9
-straps fed from bumps 50 um apart along them add about 3.4 mV (0.5%). Run route-24 measured 2.94 mV
-(0.42%) on ``VDD`` and 3.11 mV (0.44%) on ``VSS`` at TT, fed at every M9 pin shape. The block drew
-39.6 mW on the sustained workload at TT, 11.7 mW of it in the SRAMs. Both figures are estimates,
-because the SRAM models are typical only and the IR check assumes 2.0 mW for each ``fakeram_256x64``
-and 0.5 mW for each ``fakeram7_64x28``.
+straps fed from bumps 50 um apart along them add about 3.4 mV (0.5%). Run close4, which has the same
+grid, measured 4.75 mV (0.68%) on ``VDD`` and 3.40 mV (0.49%) on ``VSS`` at TT, fed at every M9 pin
+shape. The IR check of run release-attempt1 could not run (see Not checked). The block drew 39.5 mW
+on the sustained workload at TT in run release-attempt1, 11.7 mW of it in the SRAMs. Both figures are
+estimates, because the SRAM models are typical only and the IR check assumes 2.0 mW for each
+``fakeram_256x64`` and 0.5 mW for each ``fakeram7_64x28``.
 
 Scan
 ----
@@ -536,7 +540,7 @@ clocks are asynchronous, you may shift the fabric chain with its clock skewed ag
      - Domain
      - In
      - Out
-     - Stages, route-24
+     - Stages, release-attempt1
      - ``scan_out`` after N shifts
    * - 0 to 5
      - ``core_clk``
@@ -564,22 +568,22 @@ its complement when N is odd. Your ATPG tool reads the inversions from the netli
 pattern must expect the complement on chains of odd length, and a layout that changes a chain's length
 by one also flips its polarity.
 
-The lengths above are read from the chain listing that the flow writes beside the routed database
-(``scan_chains.txt``), and hold for run route-24 only. The listing is not one of the hand-off views, so
-take the order and lengths for ATPG from the listing of the layout that you integrate. From the
-rebuilt layout on, each chain keeps its flops and its last stage after the clock tree and is ordered
-leaf by leaf, so that the stages of one clock leaf follow each other. The chains of run route-24 are
-still in the order of the location stitch after global placement. The routed netlist of run route-24
-shifts a pattern through every stage of all eight chains in the listed order.
+The lengths above are read from the chain listing of the hand-off views
+(``mangrove_srch_scan_chains.txt``). Take the order and lengths for ATPG from the listing of the
+layout that you integrate. After the clock tree, each chain keeps its flops and its last stage and is
+ordered leaf by leaf, so that the stages of one clock leaf follow each other. The routed netlist of
+run release-attempt1 shifts a pattern through every stage of all eight chains in the listed order.
 
 Not checked
 -----------
 
-The following were not checked on the views of run route-24:
+The following were not checked on the views of run release-attempt1:
 
-* The block is not signed off. Hold in scan shift on ``core_rst_n`` (-8.3 ps at SS) and DRC rules
-  M6.W.2 and V7.M7.EN.1 at the supply via stacks are open, and the DRC deck ran on 49 of the die's 242
-  windows only.
+* The block is not signed off, and the sign-off of run release-attempt1 fails on three faults. The
+  supply pins of the two reset delay cells are on no supply net, so the IR check could not run and the
+  hand-off check fails the supply netlist (4 open pins). ``core_rst_n`` misses its 888 ps bound by
+  31.8 ps at func SS. Slew is over the limit on 5 pins at SS and 10 at FF, by at most 2.9%. The DRC
+  deck ran on 49 of the die's 242 windows only.
 * No DRC or LVS ran on the hand-off GDS, and none with the SRAM layouts merged.
 * The abstract was not placed and routed in a chip, so pin access through the M1 to M8 obstructions,
   which also cover the pin shapes, was not tried.
@@ -589,5 +593,5 @@ The following were not checked on the views of run route-24:
   parasitics is represented.
 * The per-corner SDC files are not read back by the hand-off check.
 * No mode with ``test_mode`` at 1 and ``scan_en`` at 0 (scan capture) is constrained or timed.
-* The IR drop leaves out the package and the chip's own grid, and the SRAM timing, power and IR figures
-  rest on typical-only models.
+* The IR drop was measured on run close4, not on this layout. It leaves out the package and the chip's
+  own grid, and the SRAM timing, power and IR figures rest on typical-only models.
