@@ -1093,10 +1093,69 @@ Measured
      - 65,901 (run trial-24)
    * - Cells at ENTRIES = 24, routed
      - 
-     - 71,905 in 9,594 um2 (run route-24)
+     - 71,905 in 9,594 um2 (run route-24); 67,267 in 9,258 um2 (run release-1.0)
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen as of commit 6e1b53a. From there on, an RTL change needs a reason from a report,
 a review or a failing test, named in its commit.
+
+Sign-off results
+----------------
+
+These are the results of run release-1.0, ``make signoff`` on a clean checkout of commit 2281e3d,
+with extracted parasitics (one set of RC rules for every corner), propagated clocks and 5% derates.
+Figures on paths through the SRAMs rest on their typical-only models and are estimates.
+
+.. include:: signoff_timing.rst
+
+Each register-file port's worst setup slack at SS, from ``make rf-slack`` on the routed database
+(specific requirement 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Bits
+     - Slack
+     - Worst endpoint
+   * - ``rf_rd_data_0``
+     - 46
+     - +327.7 ps
+     - ``u_core.u_accumulate_0.entry_q[11]$_DFF_P_/D``
+   * - ``rf_rd_data_1``
+     - 46
+     - +347.7 ps
+     - ``u_core.u_accumulate_1.entry_q[29]$_DFF_P_/D``
+   * - ``rf_rd_data_2``
+     - 46
+     - +315.3 ps
+     - ``u_core.u_accumulate_2.entry_q[8]$_DFF_P_/D``
+   * - ``rf_rd_data_3``
+     - 46
+     - +333.3 ps
+     - ``u_core.u_accumulate_3.entry_q[4]$_DFF_P_/D``
+   * - ``rf_wr_data_0``
+     - 45
+     - +92.5 ps
+     - ``u_core.u_peak_sorter.take_ahead[0][0]$_DFF_P_/D``
+   * - ``rf_wr_data_1``
+     - 46
+     - +108.0 ps
+     - ``u_core.u_peak_sorter.take_ahead[0][4]$_DFF_P_/D``
+   * - ``rf_wr_data_2``
+     - 46
+     - +156.1 ps
+     - ``u_core.u_peak_sorter.take_ahead[0][4]$_DFF_P_/D``
+   * - ``rf_wr_data_3``
+     - 46
+     - +155.4 ps
+     - ``u_core.u_peak_sorter.take_ahead[0][0]$_DFF_P_/D``
+
+.. figure:: ir_drop.png
+
+   Static IR drop of run release-1.0 at TT on the sustained workload, fed at the M9 pins
+   (``make ir-map``). The worst drop is 4.75 mV (0.68%) on VDD at result bank 1 and 3.88 mV (0.55%)
+   on VSS at a clock leaf buffer. Both are estimates, because the SRAM power comes from typical-only
+   models and the 2.0 and 0.5 mW that the requirements assume.
