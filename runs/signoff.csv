@@ -1,16 +1,16 @@
 name,figure,value
 mangrove_srch,bench_chip_hypotheses_per_cycle,64
 mangrove_srch,bench_symbol_latency_cycles,8
-mangrove_srch,cell_area_um2,9257.12
+mangrove_srch,cell_area_um2,9257.75
 mangrove_srch,core_area_um2,21386.7
 mangrove_srch,die_area_um2,22062.6
 mangrove_srch,excepted_endpoints,384
 mangrove_srch,exceptions,8
-mangrove_srch,hold_slack_ns,0.001871
+mangrove_srch,hold_slack_ns,0.007297
 mangrove_srch,max_delays_ns,0.888
 mangrove_srch,period_ns,0.888
-mangrove_srch,power_mw,39.4898
-mangrove_srch,setup_slack_ns,-0.028938
+mangrove_srch,power_mw,39.4685
+mangrove_srch,setup_slack_ns,0.000158
 mangrove_srch,synth_cells,65895
 mangrove_srch,timed_endpoints,33129
-mangrove_srch,wire_length_um,303969
+mangrove_srch,wire_length_um,304429
