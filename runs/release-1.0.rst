@@ -17,7 +17,12 @@ Every sign-off check passed except the record::
 
 ``runs/signoff.csv`` still held run close4's figures, whose worst setup was the broken reset bound.
 The figures were recorded again on the same build (``signoff run --record``) and the file committed.
-The project's own checks passed: all eight chains shift in order, the four-state run shows no unknown
+The record run itself gave SIGNOFF PASS (28 passed, record not compared), and ``signoff run
+signoff/mangrove_srch.toml --release`` on the same build then gave::
+
+    SIGNOFF PASS mangrove_srch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 10.5 minutes. The project's own checks passed: all eight chains shift in order, the four-state run shows no unknown
 control output, SLVT is 6.0% of 67,267 cells, and every hand-off view read back.
 
 .. list-table::

@@ -13,13 +13,14 @@ flat block, `mangrove_srch`, in ASAP7 at 1.125 GHz with six SRAM macros.
 The picture is drawn by `scripts/render_layout.py --floorplan` from the placed database; a routed
 view is in `runs/`.
 
-The design passes every sign-off check in run release-1.0, `make signoff` on a clean checkout of
-commit 2281e3d with `build/` empty: 28 checks pass and 5 do not apply. The run's verdict was
-SIGNOFF FAIL on one check alone, `record`, because `runs/signoff.csv` then held the figures of run
-close4; the setup slack had moved from -28.9 ps to +0.2 ps. The file was recorded again on the same
-build (`signoff run --record`) and committed, so the record check compares against release-1.0 from
-here on. The project's own checks on the routed layout (scan shift, four-state run, SLVT share,
-register-file port slack) and the hand-off views and their read-back passed in the same run.
+Release 1.0 is signed off: `signoff run signoff/mangrove_srch.toml --release` on the build of run
+release-1.0 gave SIGNOFF PASS with 29 checks passed and 5 not applicable. Run release-1.0 is
+`make signoff` on a clean checkout of commit 2281e3d with `build/` empty. That command's own verdict
+was SIGNOFF FAIL on one check alone, `record`, because `runs/signoff.csv` then held the figures of
+run close4 (setup -28.9 ps, now +0.2 ps). The figures were recorded again on the same build
+(`signoff run --record`, SIGNOFF PASS) and committed, and the release run compared against them. The
+project's own checks on the routed layout (scan shift, four-state run, SLVT share, register-file port
+slack) and the hand-off views and their read-back passed in the same `make signoff`.
 `signoff/pending` is empty. The setup margin is thin: +0.2 ps on `core_rst_n` into the reset
 synchronizer and +1.7 ps on a finger's filter register at SS.
 
