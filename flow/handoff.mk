@@ -50,7 +50,7 @@ handoff_openroad = openroad -no_init -no_splash -threads 1 -exit $(1) >$(2) 2>&1
   || { tail -n 30 $(2); echo "handoff: FAIL: $(1) stopped, see $(2)"; exit 1; }
 
 .PHONY: handoff handoff-views handoff-check handoff-check-sessions handoff-check-failing \
-  handoff-check-truncated-lef handoff-check-sdc-path
+  handoff-check-truncated-lef handoff-check-sdc-path handoff-check-corner-min
 
 handoff:
 	$(MAKE) -f $(HANDOFF_MAKEFILE) -j$(HANDOFF_JOBS) FLOW_RESULTS=$(FLOW_RESULTS) \
@@ -138,7 +138,7 @@ HANDOFF_MODEL_RUNS = func_ss func_ff shift_ss shift_ff
 handoff-check-sessions: $(HANDOFF_CHECK_WORK)/gds.rc $(HANDOFF_CHECK_WORK)/lef.rc \
   $(HANDOFF_CHECK_WORK)/netlist_pg.rc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_WORK)/netlist_$(mode).rc) \
   $(foreach run,$(HANDOFF_BLOCK_RUNS),$(HANDOFF_CHECK_WORK)/block_$(run).rc) \
-  $(foreach run,$(HANDOFF_MODEL_RUNS),$(HANDOFF_CHECK_WORK)/model_$(run).rc) \
+  $(foreach run,$(HANDOFF_MODEL_RUNS),$(HANDOFF_CHECK_WORK)/model_$(run).rc $(HANDOFF_CHECK_WORK)/corner_$(run).rc) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_WORK)/sdc_$(mode)_ss.rc)
 
 # Checking session: script, log stem, then the command prefix
@@ -187,11 +187,19 @@ $(HANDOFF_CHECK_WORK)/model_%.rc: $(HANDOFF_CHECK_WORK)/block_%.rc
 	  HANDOFF_LIBS='$(call handoff_driver_lib,$(call handoff_upper,$(lastword $(subst _, ,$*))))' \
 	  sta -no_init -no_splash -threads 1 -exit)
 
+# The model in the wrapper again, with the hand-off SDC of its mode and corner
+$(HANDOFF_CHECK_WORK)/corner_%.rc:
+	@$(call handoff_check_run,$(HANDOFF_PROJECT)/scripts/handoff_check_model.tcl,corner_$*,\
+	  $(handoff_check_env) HANDOFF_RUN=$* HANDOFF_CORNER_SDC=1 \
+	  HANDOFF_LIBS='$(call handoff_driver_lib,$(call handoff_upper,$(lastword $(subst _, ,$*))))' \
+	  sta -no_init -no_splash -threads 1 -exit)
+
 # The check on spoiled copies of the views, which must fail on the spoiled view: the abstract
-# cut in half, and the functional SDC with a sourced file
+# cut in half, the functional SDC with a sourced file, and the func SS file without the minimum
+# delays of west_data
 # Each runs its own sessions on HANDOFF_JOBS threads, so the two go one after the other.
 .NOTPARALLEL: handoff-check-failing
-handoff-check-failing: handoff-check-truncated-lef handoff-check-sdc-path
+handoff-check-failing: handoff-check-truncated-lef handoff-check-sdc-path handoff-check-corner-min
 
 handoff_check_spoiled = \
 	$(HANDOFF_PROJECT)/tests/cases/handoff_spoil_views.sh $(1) $(HANDOFF_VIEWS) $(HANDOFF_WORK)/$(1)/views || exit 1; \
@@ -208,3 +216,7 @@ handoff-check-truncated-lef:
 handoff-check-sdc-path:
 	@$(call handoff_check_spoiled,sdc-path,netlist_func: line 1 refers to a path or variable)
 	@echo "handoff-check-sdc-path: the check failed on the sourced file in the constraints, as it must"
+
+handoff-check-corner-min:
+	@$(call handoff_check_spoiled,corner-min,corner_func_ss: 16 port delays missing)
+	@echo "handoff-check-corner-min: the check failed on the corner SDC without minimum delays, as it must"

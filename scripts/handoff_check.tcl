@@ -30,10 +30,14 @@ set view_readers {
   mangrove_srch_ff.spef     {block_func_ff block_shift_ff}
   mangrove_srch_func.sdc    {netlist_func sdc_func_ss}
   mangrove_srch_shift.sdc   {netlist_shift sdc_shift_ss}
-  mangrove_srch_func_ss.lib  model_func_ss
-  mangrove_srch_func_ff.lib  model_func_ff
-  mangrove_srch_shift_ss.lib model_shift_ss
-  mangrove_srch_shift_ff.lib model_shift_ff
+  mangrove_srch_func_ss.sdc  corner_func_ss
+  mangrove_srch_func_ff.sdc  corner_func_ff
+  mangrove_srch_shift_ss.sdc corner_shift_ss
+  mangrove_srch_shift_ff.sdc corner_shift_ff
+  mangrove_srch_func_ss.lib  {model_func_ss corner_func_ss}
+  mangrove_srch_func_ff.lib  {model_func_ff corner_func_ff}
+  mangrove_srch_shift_ss.lib {model_shift_ss corner_shift_ss}
+  mangrove_srch_shift_ff.lib {model_shift_ff corner_shift_ff}
 }
 
 # Judge each session
@@ -167,6 +171,8 @@ proc compare {title other runs} {
 
 compare "Timing model in the wrapper against the routed block (ps)" Model \
   {func_ss model func_ff model shift_ss model shift_ff model}
+compare "Timing model with the corner's hand-off SDC against the routed block (ps)" Corner \
+  {func_ss corner func_ff corner shift_ss corner shift_ff corner}
 compare "Hand-off SDC against the block's own constraints, both on the routed block (ps)" Hand-off \
   {func_ss sdc shift_ss sdc}
 

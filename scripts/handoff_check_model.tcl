@@ -2,16 +2,24 @@
 
 # Run with sta -no_init -exit. HANDOFF_RUN is the mode and corner (func_ss, ...), HANDOFF_LIBS the
 # corner's Liberty of the port driver. The model is linked under tests/cases/handoff_wrapper.v and
-# timed with the wrapper constraints that the block session of the same run wrote.
+# timed with the wrapper constraints that the block session of the same run wrote. With
+# HANDOFF_CORNER_SDC=1 it is timed with the hand-off SDC of that mode and corner instead.
 source [file dirname [info script]]/handoff_ports.tcl
 lassign [split $::env(HANDOFF_RUN) _] mode corner
 set work $::env(HANDOFF_CHECK_WORK)
 set run $::env(HANDOFF_RUN)
 set model $::env(HANDOFF_VIEWS)/mangrove_srch_$run.lib
-set constraints $work/wrapper_$run.sdc
+set corner_sdc [expr {[info exists ::env(HANDOFF_CORNER_SDC)] && $::env(HANDOFF_CORNER_SDC)}]
+if {$corner_sdc} {
+  set name corner_$run
+  set constraints $::env(HANDOFF_VIEWS)/mangrove_srch_$run.sdc
+} else {
+  set name model_$run
+  set constraints $work/wrapper_$run.sdc
+}
 
 proc fail {message} {
-  puts "handoff-check: FAIL model_$::run: $message"
+  puts "handoff-check: FAIL $::name: $message"
   exit 1
 }
 
@@ -19,6 +27,9 @@ proc fail {message} {
 puts "handoff-check: model [file tail $model] in the wrapper"
 if {![file exists $model] || [file size $model] == 0} {
   fail "[file tail $model] is missing or empty"
+}
+if {$corner_sdc && (![file exists $constraints] || [file size $constraints] == 0)} {
+  fail "[file tail $constraints] is missing or empty"
 }
 if {![file exists $constraints]} {
   fail "no wrapper constraints, the block session of $run did not finish"
@@ -59,17 +70,50 @@ foreach pin [get_lib_pins mangrove_srch_$run/mangrove_srch/*] {
   }
 }
 puts "handoff-check: $ports wrapper ports, [llength $pins] model pins"
-set list [open $work/model_$run.ports w]
-puts $list [join [lsort $pins] "\n"]
-close $list
+if {!$corner_sdc} {
+  set list [open $work/model_$run.ports w]
+  puts $list [join [lsort $pins] "\n"]
+  close $list
+}
+
+# Read the hand-off SDC of the corner
+# The file is for a chip that times the block by its model, so it may name only ports and clocks,
+# and every port but the clocks needs a minimum and a maximum delay.
+if {$corner_sdc} {
+  puts "handoff-check: constraints [file tail $constraints]"
+  set scan [scan_constraints $constraints]
+  foreach problem [dict get $scan problems] {
+    fail $problem
+  }
+  if {[dict size [dict get $scan references]] > 0} {
+    fail "reference pins [dict keys [dict get $scan references]], which a model has not"
+  }
+  if {[catch {read_sdc $constraints} message]} {
+    fail "read_sdc [file tail $constraints]: $message"
+  }
+  set clocks [clock_names]
+  if {$clocks ne {core_clk fabric_clk}} {
+    fail "the clocks are $clocks"
+  }
+  set names {}
+  foreach port [get_ports *] {
+    lappend names [get_full_name $port]
+  }
+  set missing [missing_port_delays $scan $names $clocks]
+  if {[llength $missing] > 0} {
+    fail "[llength $missing] port delays missing, such as [lrange $missing 0 4]"
+  }
+  puts "handoff-check: [file tail $constraints] read, clocks $clocks, every port delayed"
+} else {
+  read_sdc $constraints
+}
 
 # Time the ports
-read_sdc $constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_port_slack $work/model_$run.slack
+write_port_slack $work/$name.slack
 
-set status [open $work/model_$run.status w]
-puts $status "PASS [file tail $model] read, $ports ports linked"
+set status [open $work/$name.status w]
+puts $status "PASS [file tail $model] read, $ports ports linked, [file tail $constraints] read"
 close $status
-puts "handoff-check: PASS model_$run"
+puts "handoff-check: PASS $name"

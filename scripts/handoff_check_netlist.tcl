@@ -2,6 +2,7 @@
 
 # Run with openroad -no_init -exit. HANDOFF_NETLIST names the netlist in HANDOFF_VIEWS. With
 # HANDOFF_MODE set, the mode's hand-off SDC is read onto it too, with HANDOFF_LIBS as Liberty.
+source [file dirname [info script]]/handoff_ports.tcl
 set views $::env(HANDOFF_VIEWS)
 set work $::env(HANDOFF_CHECK_WORK)
 set netlist $::env(HANDOFF_NETLIST)
@@ -102,44 +103,16 @@ if {$mode ne ""} {
   if {![file exists $sdc] || [file size $sdc] == 0} {
     fail "[file tail $sdc] is missing or empty"
   }
-  set source [open $sdc]
-  set lines [split [read $source] "\n"]
-  close $source
-
-  # Look for paths and variables
-  # Pin and port names are braced and may hold $ or /, so braced words are taken out first.
-  set number 0
-  set input_delays {}
-  set output_delays {}
-  set references {}
-  foreach line $lines {
-    incr number
-    if {[string match "#*" $line]} {
-      if {[regexp {(^|\s)/[A-Za-z]} $line]} {
-        fail "line $number names a path: $line"
-      }
-      continue
-    }
-    regsub -all {\{[^\}]*\}} $line {} text
-    if {[regexp {\$|/|\msource\M|\menv\M|\mexec\M|\mfile\M} $text]} {
-      fail "line $number refers to a path or variable: $line"
-    }
-    if {[regexp {^set_(input|output)_delay .* -(min|max) .*\[get_ports \{([^\}]+)\}\]$} $line -> direction side port]} {
-      dict set ${direction}_delays $port $side 1
-    }
-    if {[regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
-      dict set references $pin 1
-    }
+  set scan [scan_constraints $sdc]
+  foreach problem [dict get $scan problems] {
+    fail $problem
   }
+  set references [dict get $scan references]
 
   if {[catch {read_sdc $sdc} message]} {
     fail "read_sdc [file tail $sdc]: $message"
   }
-  set clocks {}
-  foreach clock [all_clocks] {
-    lappend clocks [get_name $clock]
-  }
-  set clocks [lsort $clocks]
+  set clocks [clock_names]
   if {$clocks ne {core_clk fabric_clk}} {
     fail "the clocks are $clocks"
   }
@@ -150,23 +123,12 @@ if {$mode ne ""} {
   }
 
   # Every port but the clocks needs a minimum and a maximum delay
-  set missing {}
-  foreach port $ports {
-    if {$port in $clocks} {
-      continue
-    }
-    set direction [expr {[get_property [get_ports $port] direction] eq "input" ? "input" : "output"}]
-    foreach side {min max} {
-      if {![dict exists [set ${direction}_delays] $port $side]} {
-        lappend missing "$port -$side"
-      }
-    }
-  }
+  set missing [missing_port_delays $scan $ports $clocks]
   if {[llength $missing] > 0} {
     fail "[llength $missing] port delays missing, such as [lrange $missing 0 4]"
   }
-  puts "handoff-check: [file tail $sdc] read, clocks $clocks, [dict size $input_delays] inputs and\
-    [dict size $output_delays] outputs with delays, reference pins [dict keys $references]"
+  puts "handoff-check: [file tail $sdc] read, clocks $clocks, [dict size [dict get $scan input_delays]] inputs and\
+    [dict size [dict get $scan output_delays]] outputs with delays, reference pins [dict keys $references]"
   append detail ", [file tail $sdc] read, every port delayed"
 }
 

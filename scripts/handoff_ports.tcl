@@ -49,3 +49,61 @@ proc write_port_slack {file} {
   }
   close $target
 }
+
+# Read a hand-off SDC as text
+# Returns a dict with the lines that name a path or a variable (problems), the ports with -min and
+# -max delays (input_delays, output_delays) and the reference pins. Pin and port names are braced
+# and may hold $ or /, so braced words are taken out before the search.
+proc scan_constraints {sdc} {
+  set source [open $sdc]
+  set lines [split [read $source] "\n"]
+  close $source
+  set result [dict create problems {} input_delays {} output_delays {} references {}]
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[string match "#*" $line]} {
+      if {[regexp {(^|\s)/[A-Za-z]} $line]} {
+        dict lappend result problems "line $number names a path: $line"
+      }
+      continue
+    }
+    regsub -all {\{[^\}]*\}} $line {} text
+    if {[regexp {\$|/|\msource\M|\menv\M|\mexec\M|\mfile\M} $text]} {
+      dict lappend result problems "line $number refers to a path or variable: $line"
+    }
+    if {[regexp {^set_(input|output)_delay .* -(min|max) .*\[get_ports \{([^\}]+)\}\]$} $line -> direction side port]} {
+      dict set result ${direction}_delays $port $side 1
+    }
+    if {[regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
+      dict set result references $pin 1
+    }
+  }
+  return $result
+}
+
+# Ports among the given ones, clocks left out, that lack a -min or a -max delay in a scanned SDC
+proc missing_port_delays {scan ports clocks} {
+  set missing {}
+  foreach port $ports {
+    if {$port in $clocks} {
+      continue
+    }
+    set direction [expr {[get_property [get_ports $port] direction] eq "input" ? "input" : "output"}]
+    foreach side {min max} {
+      if {![dict exists [dict get $scan ${direction}_delays] $port $side]} {
+        lappend missing "$port -$side"
+      }
+    }
+  }
+  return $missing
+}
+
+# Names of the clocks defined, sorted
+proc clock_names {} {
+  set names {}
+  foreach clock [all_clocks] {
+    lappend names [get_name $clock]
+  }
+  return [lsort $names]
+}

@@ -5,9 +5,11 @@
 # COPY is filled with links to the views in VIEWS, except the one that KIND spoils:
 #   truncated-lef  the abstract cut off in the middle of its pin list, as an interrupted write leaves it
 #   sdc-path       the functional SDC with the sourced clock-arrival file of the sign-off kit left in
+#   corner-min     the func SS file without the minimum input delays of west_data, as a filter on the
+#                  wrong side leaves it
 set -euo pipefail
 
-usage="usage: handoff_spoil_views.sh truncated-lef|sdc-path VIEWS COPY"
+usage="usage: handoff_spoil_views.sh truncated-lef|sdc-path|corner-min VIEWS COPY"
 kind=${1:?$usage}
 views=$(cd "${2:?$usage}" && pwd)
 copy=${3:?$usage}
@@ -31,6 +33,12 @@ case $kind in
     rm "$copy/mangrove_srch_func.sdc"
     { echo "source /opt/signoff/sdc.tcl"; cat "$views/mangrove_srch_func.sdc"; } >"$copy/mangrove_srch_func.sdc"
     echo "handoff_spoil_views: mangrove_srch_func.sdc sources a file in $copy"
+    ;;
+  corner-min)
+    # Drop the minimum delays of west_data from the func SS constraints
+    rm "$copy/mangrove_srch_func_ss.sdc"
+    grep -v -e '-min .*west_data' "$views/mangrove_srch_func_ss.sdc" >"$copy/mangrove_srch_func_ss.sdc"
+    echo "handoff_spoil_views: mangrove_srch_func_ss.sdc has no minimum delay on west_data in $copy"
     ;;
   *)
     echo "$usage" >&2

@@ -102,8 +102,8 @@ to outlive it.
 | `make handoff-check` | Reads each view back with the tool that would consume it and compares the models with the block |
 
 `tests/cases/report_scripts.sh` runs the report scripts on their bad inputs, and
-`make handoff-check-failing` the hand-off check on a truncated LEF and a constraint file that sources a
-machine path; each must fail.
+`make handoff-check-failing` the hand-off check on a truncated LEF, a constraint file that sources a
+machine path and a corner constraint file without the minimum delays of `west_data`; each must fail.
 
 ## Layout of the repository
 
