@@ -7,10 +7,9 @@ Viterbi decoder on its east side and the AHB-Lite fabric on its north side. Its 
 pins enter from the south. You take it as the hand-off views that ``make handoff`` writes from the
 routed layout.
 
-Every coordinate and figure below comes from run release-attempt1 and its hand-off views, unless the
-text names another run. The release layout rebuilds the same design with a fix to the reset path and to
-slew, so compare the pin coordinates and chain lengths below with its views before you use them.
-Note that run release-attempt1 is not signed off (see Not checked).
+Every coordinate and figure below comes from run release-1.1, the signed-off release layout, and its
+hand-off views, unless the text names another run. Pin positions, clock arrivals and chain lengths
+change with every layout, so read them again from the views of the layout that you integrate.
 
 Hand-off views
 --------------
@@ -33,11 +32,11 @@ Hand-off views
      - Timing models per mode and corner, with ``VDD`` and ``VSS`` as supply pins
      - Chip setup budgets (see Timing models)
    * - ``mangrove_srch.v``
-     - Netlist without supply pins and without physical-only cells, 67,337 instances with the six
+     - Netlist without supply pins and without physical-only cells, 67,273 instances with the six
        SRAMs
      - Timing with SPEF, simulation, ATPG
    * - ``mangrove_srch_pg.v``
-     - Netlist with ``VDD`` and ``VSS``, including fillers, taps and decaps, 151,482 instances
+     - Netlist with ``VDD`` and ``VSS``, including fillers, taps and decaps, 151,712 instances
      - LVS and supply-aware checks
    * - ``mangrove_srch_ss.spef``, ``_tt``, ``_ff``
      - Parasitics of the routed block
@@ -90,7 +89,7 @@ Pins
 
 Each signal pin is a 0.024 x 0.084 um shape at the die edge. West and east pins are on M4, north and
 south pins on M5. Every bus is kept together, with bit 0 at its south or west end. The table gives the
-pin centers along the edge in um from the south-west corner of the die, in run release-attempt1, as
+pin centers along the edge in um from the south-west corner of the die, in run release-1.1, as
 printed by ``python3 scripts/lef_pin_map.py build/handoff/views/mangrove_srch.lef``.
 
 .. list-table::
@@ -277,20 +276,20 @@ bridge.
    * - Clock
      - func
      - shift
-     - Mean arrival at the block's registers, func, run release-attempt1
+     - Mean arrival at the block's registers, func, run release-1.1
    * - ``core_clk``
      - 0.888 ns (1.125 GHz)
      - 10 ns
-     - 301.3 ps at SS, 175.1 ps at FF
+     - 299.1 ps at SS, 173.8 ps at FF
    * - ``fabric_clk``
      - 2.5 ns (400 MHz)
      - 10 ns
-     - 139.6 ps at SS, 81.9 ps at FF
+     - 141.4 ps at SS, 82.9 ps at FF
 
 Port delays count from these mean arrivals, not from the clock pin, so balance the clock of the
 neighboring registers to the block's insertion delay. The timing models give the insertion delay as
-minimum and maximum clock-tree-path arcs. In mode ``shift`` the mean ``core_clk`` arrival is 303.6 ps at
-SS and 178.7 ps at FF.
+minimum and maximum clock-tree-path arcs. In mode ``shift`` the mean ``core_clk`` arrival is 301.6 ps at
+SS and 177.3 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -383,8 +382,14 @@ In shift it is timed as an ordinary input with hold. ``test_mode`` and ``scan_en
 analysis and have no timed path. Every output comes from a flop.
 
 In the per-corner files an input delay is the value above plus the mean arrival, and an output delay
-the value less it. At func SS, for example, ``west_data`` has a maximum input delay of 656.3 ps and a
-minimum of 301.3 ps from the ``core_clk`` edge at the port.
+the value less it. At func SS, for example, ``west_data`` has a maximum input delay of 654.1 ps and a
+minimum of 299.1 ps from the ``core_clk`` edge at the port.
+
+The mode files count from a reference register chosen for SS and FF together, whose ``core_clk``
+arrives 1.7 ps after the SS mean that sign-off counts from. Timed on the routed block with the mode
+files, every ``core_clk`` port therefore moves by 1.7 ps at func SS (0.4 ps in shift), and
+``core_rst_n`` shows -1.5 ps against +0.2 ps at sign-off. The ``fabric_clk`` ports agree within
+0.1 ps.
 
 Timing models
 -------------
@@ -395,12 +400,12 @@ to their clock, the outputs clock-to-output arcs and each clock pin its insertio
 are handled alike, and has no arc. ``VDD`` and ``VSS`` are supply pins with a ``voltage_map`` at the
 corner's voltage (0.63 V at SS, 0.77 V at FF), and a chip netlist without supplies leaves no input
 floating. The models hold no power data, and there is no TT model. Their ``area`` is the cell area
-(12,160 um2 in every model), not the 22,063 um2 outline, so take the block's size from the abstract.
+(12,158 um2 in every model), not the 22,063 um2 outline, so take the block's size from the abstract.
 
 Use the models for the chip's setup budgets. Take hold at the block's pins from the netlist with SPEF
-and the hand-off SDC, or use the models with a hold margin of at least 62.5 ps. Each model was timed in
+and the hand-off SDC, or use the models with a hold margin of at least 55.7 ps. Each model was timed in
 a wrapper against the block itself with the same constraints. The table gives the model's slack less
-the block's, in ps, over both modes and both corners, from the hand-off check of run release-attempt1.
+the block's, in ps, over both modes and both corners, from the hand-off check of run release-1.1.
 A positive difference means that the model is optimistic.
 
 .. list-table::
@@ -411,41 +416,53 @@ A positive difference means that the model is optimistic.
      - Setup
      - Hold
    * - ``west_valid``, ``west_data``
-     - +7.1 to +8.5
-     - +17.0 to +38.1
+     - +8.8 to +9.9
+     - +15.8 to +37.6
    * - ``east_*``
-     - +10.2 to +23.4
-     - +23.2 to +35.4
+     - +10.2 to +23.2
+     - +23.5 to +35.4
    * - ``ahb_*`` inputs
-     - +10.1 to +12.5
-     - +7.6 to +19.8
+     - +10.3 to +12.8
+     - +8.5 to +20.2
    * - ``ahb_*`` outputs
-     - +1.0 to +5.8
-     - +18.8 to +29.7
+     - +1.0 to +5.9
+     - +19.3 to +30.9
    * - ``scan_in``
-     - +4.9 to +8.4
-     - +16.3 to +38.2
+     - -10.2 to +8.3
+     - +16.3 to +37.9
    * - ``scan_out``
-     - +8.4 to +24.1
-     - +21.4 to +31.8
+     - +8.6 to +24.3
+     - +21.1 to +31.6
    * - ``core_rst_n``
-     - +249.5 (func SS), +155.5 (func FF), +1.6 to +6.2 (shift)
-     - +19.1 to +41.9 (shift only)
+     - +246.9 (func SS), +155.0 (func FF), -4.7 to +3.4 (shift)
+     - +21.5 to +45.3 (shift only)
    * - ``fabric_rst_n``
-     - -36.7 to -7.4
-     - +28.8 to +62.5
+     - -29.7 to -5.4
+     - +25.2 to +55.7
 
-Setup agrees within 24.1 ps except on the two resets. The 888 ps bound on ``core_rst_n`` ignores clock
+Setup agrees within 24.3 ps except on the two resets. The 888 ps bound on ``core_rst_n`` ignores clock
 latency, whereas the model's setup arc carries the capture latency, so the model does not enforce the
-bound. At func SS the block misses the bound by 31.8 ps, where the model shows +217.7 ps. Time
-``core_rst_n`` in func with the netlist and the hand-off SDC. ``fabric_rst_n`` is 36.7 ps pessimistic
-at SS, which was not traced.
+bound. At func SS the block meets the bound by 0.2 ps, where the model shows +247.1 ps. Time
+``core_rst_n`` in func with the netlist and the hand-off SDC.
 
-Hold is optimistic in every group, by 7.6 to 62.5 ps. In shift at SS the model shows +110.3 ps on
-``core_rst_n`` against the block's +68.4 ps. The model keeps one clock-to-output table per arc, near
+``fabric_rst_n`` is 29.7 ps pessimistic at func SS, and the pessimism is in the model's setup arc.
+The arc is 216.2 ps from the ``fabric_clk`` pin. The block's worst path from the pin, to a status
+register, takes 249.8 ps and 24.4 ps of setup against 97.5 ps of capture clock latency, which makes
+176.7 ps. The model's driver delay into the pin is 11.6 ps shorter than the block's, which takes back
+part of the 39.5 ps. Why the model writer gives the longer arc was not traced.
+
+Hold is optimistic in every group, by 8.5 to 55.7 ps. In shift at SS the model shows +84.7 ps on
+``core_rst_n`` against the block's +39.4 ps. The model keeps one clock-to-output table per arc, near
 the late path, its input hold arcs are smaller than the block's, and its clock arcs do not depend on
 the slew at the clock pin. Every setup and hold arc is a single value, whatever the slew at the data
 pin.
+
+The hand-off check also times each model with the per-corner SDC of its mode and corner, as a chip
+without the block netlist would. Outside ``core_rst_n`` in func, the model's slack then differs from
+the block's by -22.5 to +28.4 ps in setup and by -10.2 to +64.5 ps in hold. The per-corner files
+count from the mean arrival as a plain number, without the 5% derates that the block's own
+constraints put on the reference register's clock path, and the model's own differences above come
+on top.
 
 If you write the models again, note two things about ``write_timing_model``:
 
@@ -453,10 +470,10 @@ If you write the models again, note two things about ``write_timing_model``:
   clock-to-output times and hides hold.
 * The tool adds a clock port's driving cell to every arc of that clock. ``scripts/handoff_liberty.tcl``
   therefore drops the driving cells of ``core_clk`` and ``fabric_clk`` before it writes the model, and
-  you bring your own clock driver into pins of 8.1 fF (``core_clk``) and 8.4 fF (``fabric_clk``) at
+  you bring your own clock driver into pins of 8.0 fF (``core_clk``) and 8.6 fF (``fabric_clk``) at
   func SS. The clock arcs ignore the pin's slew, and the model does not see a slow edge at the pin.
-  With the assumed ``BUFx2_ASAP7_75t_R`` on ``core_clk``, the block's registers see 44 ps of driver
-  delay at SS and the model pin 29 ps.
+  With the assumed ``BUFx2_ASAP7_75t_R`` on ``core_clk``, the driver takes 27.6 ps into the model
+  pin at SS, and 25.8 ps (early) to 30.5 ps (late) into the block with its derates.
 
 Supplies and power grid
 -----------------------
@@ -473,7 +490,7 @@ grid, because the block's IR figure assumes that each one is fed.
      - Straps
      - Width
      - Pitch
-     - Left edge of the first and last strap, run release-attempt1
+     - Left edge of the first and last strap, run release-1.1
    * - ``VDD``
      - 19
      - 1.6 um
@@ -517,10 +534,9 @@ horizontal M8 straps, with six cuts on each via level of a stack, and M8 reaches
 The IR budget is 2% of the supply on each rail, 14 mV at 0.70 V. The block is one level, so its whole
 2% is measured from its M9 pins. The drop from your bumps to those pins belongs to the chip and is not
 part of the block's budget. *Mangrove-SRCH specification*, section IR budget, estimates that 1.6 um M9
-straps fed from bumps 50 um apart along them add about 3.4 mV (0.5%). Run close4, which has the same
-grid, measured 4.75 mV (0.68%) on ``VDD`` and 3.40 mV (0.49%) on ``VSS`` at TT, fed at every M9 pin
-shape. The IR check of run release-attempt1 could not run (see Not checked). The block drew 39.5 mW
-on the sustained workload at TT in run release-attempt1, 11.7 mW of it in the SRAMs. Both figures are
+straps fed from bumps 50 um apart along them add about 3.4 mV (0.5%). Run release-1.1 measured
+4.75 mV (0.68%) on ``VDD`` and 3.88 mV (0.55%) on ``VSS`` at TT, fed at every M9 pin shape. The block
+drew 39.5 mW on the sustained workload at TT in the same run, 11.7 mW of it in the SRAMs. Both figures are
 estimates, because the SRAM models are typical only and the IR check assumes 2.0 mW for each
 ``fakeram_256x64`` and 0.5 mW for each ``fakeram7_64x28``.
 
@@ -540,7 +556,7 @@ clocks are asynchronous, you may shift the fabric chain with its clock skewed ag
      - Domain
      - In
      - Out
-     - Stages, release-attempt1
+     - Stages, release-1.1
      - ``scan_out`` after N shifts
    * - 0 to 5
      - ``core_clk``
@@ -572,18 +588,15 @@ The lengths above are read from the chain listing of the hand-off views
 (``mangrove_srch_scan_chains.txt``). Take the order and lengths for ATPG from the listing of the
 layout that you integrate. After the clock tree, each chain keeps its flops and its last stage and is
 ordered leaf by leaf, so that the stages of one clock leaf follow each other. The routed netlist of
-run release-attempt1 shifts a pattern through every stage of all eight chains in the listed order.
+run release-1.1 shifts a pattern through every stage of all eight chains in the listed order.
 
 Not checked
 -----------
 
-The following were not checked on the views of run release-attempt1:
+The following were not checked on the layout and views of run release-1.1:
 
-* The block is not signed off, and the sign-off of run release-attempt1 fails on three faults. The
-  supply pins of the two reset delay cells are on no supply net, so the IR check could not run and the
-  hand-off check fails the supply netlist (4 open pins). ``core_rst_n`` misses its 888 ps bound by
-  31.8 ps at func SS. Slew is over the limit on 5 pins at SS and 10 at FF, by at most 2.9%. The DRC
-  deck ran on 49 of the die's 242 windows only.
+* The DRC deck ran on the 49 of the die's 242 windows that sign-off draws. The others were not
+  checked.
 * No DRC or LVS ran on the hand-off GDS, and none with the SRAM layouts merged.
 * The abstract was not placed and routed in a chip, so pin access through the M1 to M8 obstructions,
   which also cover the pin shapes, was not tried.
@@ -591,7 +604,7 @@ The following were not checked on the views of run release-attempt1:
 * The models were read by OpenSTA alone. The TT parasitics were read in func only.
 * The SPEF files of the three corners hold the same extraction, so no corner variation of the
   parasitics is represented.
-* The per-corner SDC files are not read back by the hand-off check.
+* The mode SDC files were timed on the block at SS only, and the per-corner files on the models only.
 * No mode with ``test_mode`` at 1 and ``scan_en`` at 0 (scan capture) is constrained or timed.
-* The IR drop was measured on run close4, not on this layout. It leaves out the package and the chip's
-  own grid, and the SRAM timing, power and IR figures rest on typical-only models.
+* The IR drop leaves out the package and the chip's own grid, and the SRAM timing, power and IR
+  figures rest on typical-only models.

@@ -71,12 +71,12 @@ dict for {session unused} $sessions {
 
 # List the views
 puts ""
-puts [format "%-27s %12s  %-30s %s" View Bytes "Read by" Result]
+puts [format "%-27s %12s  %-32s %s" View Bytes "Read by" Result]
 foreach {view readers} $view_readers {
   set path $views/$view
   if {![file exists $path]} {
     fail $view "missing"
-    puts [format "%-27s %12s  %-30s %s" $view missing [join $readers ", "] FAIL]
+    puts [format "%-27s %12s  %-32s %s" $view missing [join $readers ", "] FAIL]
     continue
   }
   set size [file size $path]
