@@ -9,7 +9,8 @@ PLACED := $(FLOW_RESULTS)/3_3_place_gp.odb
 RUN_NAME ?= signoff
 PYTHON_EXE ?= python3
 
-.PHONY: ci bench mutants coverage revisit place early check-floorplan rf-slack signoff ir-map tables clean
+.PHONY: ci bench mutants coverage revisit place early check-floorplan rf-slack signoff ir-map tables \
+  drc-draws clean
 
 # Function: lock, design description and the twelve bench runs
 bench:
@@ -57,6 +58,20 @@ tables:
 	$(PYTHON_EXE) scripts/timing_table.py build/signoff/full --rst build/tables/timing.rst --run $(RUN_NAME)
 	WORST_ODB=$(FLOW_RESULTS)/6_final.odb WORST_SPEF=build/signoff/full/parasitics/SS.spef \
 	  WORST_RST=build/tables/worst_paths.rst WORST_RUN=$(RUN_NAME) openroad -no_init -no_splash -threads 2 -exit scripts/worst_paths.tcl
+
+# DRC on further window draws of the routed layout, after a full sign-off
+# Each seed draws other windows, and the coverage script maps those that the draws reach together.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+drc-draws:
+	status=0; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out build/signoff/drc-seed-$$seed -j 14 \
+	    >build/signoff/drc-seed-$$seed.log 2>&1 || status=1; \
+	  tail -n 2 build/signoff/drc-seed-$$seed.log; \
+	done; \
+	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/full $(foreach seed,$(DRC_SEEDS),build/signoff/drc-seed-$(seed)) \
+	  || status=1; \
+	exit $$status
 
 # Everything that continuous integration runs
 ci: bench coverage revisit mutants place early check-floorplan xcheck scan-shift vt-share

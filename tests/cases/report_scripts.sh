@@ -40,6 +40,15 @@ expect revisit_missing_entry fail "FAIL: no cover for entries 23" $hits "$cases/
 expect revisit_lines_only fail "FAIL: the coverage data holds no cover statements" $hits "$cases/revisit_hits/lines_only.dat"
 expect revisit_garbled fail "garbled.dat:9: cannot parse" $hits "$cases/revisit_hits/garbled.dat"
 
+python=${PYTHON_EXE:-python3}
+"$python" "$cases/drc_windows/make_runs.py" "$work/drc_windows"
+windows="$python $project/scripts/drc_windows.py"
+expect drc_windows_good pass "2 of 6 windows drawn" $windows "$work/drc_windows/good"
+expect drc_windows_no_report fail "FAIL: .*no_report/report.json is missing" $windows "$work/drc_windows/no_report"
+expect drc_windows_no_figure fail "FAIL: .*the drc check has no drc_violations figure" $windows "$work/drc_windows/no_figure"
+expect drc_windows_long_shapes fail "FAIL: .*its place is not clear" $windows "$work/drc_windows/long_shapes"
+expect drc_windows_failed fail "FAIL: the drc check did not pass in failed" $windows "$work/drc_windows/good" "$work/drc_windows/failed"
+
 expect ci_one_failing fail "ci: 3 passed, 1 failed" env CI_MAKEFILE="$cases/ci_one_failing.mk" "$project/.ci/run"
 
 if [[ ${1:-} == --with-layout ]]; then
