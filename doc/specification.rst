@@ -1093,7 +1093,7 @@ Measured
      - 65,901 (run trial-24)
    * - Cells at ENTRIES = 24, routed
      - 
-     - 71,905 in 9,594 um2 (run route-24); 67,267 in 9,258 um2 (run release-1.0)
+     - 71,905 in 9,594 um2 (run route-24); 67,267 in 9,258 um2 (run release-1.1)
 
 RTL freeze
 ~~~~~~~~~~
@@ -1104,8 +1104,9 @@ a review or a failing test, named in its commit.
 Sign-off results
 ----------------
 
-These are the results of run release-1.0, ``make signoff`` on a clean checkout of commit 2281e3d,
-with extracted parasitics (one set of RC rules for every corner), propagated clocks and 5% derates.
+These are the results of run release-1.1, ``make signoff`` on a clean checkout of commit 69146f4,
+which gave SIGNOFF PASS and rebuilt the layout of run release-1.0 unchanged. Timing uses extracted
+parasitics (one set of RC rules for every corner), propagated clocks and 5% derates.
 Figures on paths through the SRAMs rest on their typical-only models and are estimates.
 
 .. include:: signoff_timing.rst
@@ -1155,7 +1156,7 @@ Each register-file port's worst setup slack at SS, from ``make rf-slack`` on the
 
 .. figure:: ir_drop.png
 
-   Static IR drop of run release-1.0 at TT on the sustained workload, fed at the M9 pins
+   Static IR drop of run release-1.1 at TT on the sustained workload, fed at the M9 pins
    (``make ir-map``). The worst drop is 4.75 mV (0.68%) on VDD at result bank 1 and 3.88 mV (0.55%)
    on VSS at a clock leaf buffer. Both are estimates, because the SRAM power comes from typical-only
    models and the 2.0 and 0.5 mW that the requirements assume.

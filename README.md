@@ -8,26 +8,24 @@ sample stream and send 6-bit soft symbols and quick-paging indicator decisions t
 east of the block. The host configures it and reads results over a 32-bit AHB-Lite slave. It is one
 flat block, `mangrove_srch`, in ASAP7 at 1.125 GHz with six SRAM macros.
 
-![Floorplan of run release-1.0: placed cells colored by unit, the four sample banks along the north edge from the west corner, the two result banks at the east edge, and the pins by group](doc/layout.png)
+![Floorplan of run release-1.1: placed cells colored by unit, the four sample banks along the north edge from the west corner, the two result banks at the east edge, and the pins by group](doc/layout.png)
 
 The picture is drawn by `scripts/render_layout.py --floorplan` from the placed database; a routed
 view is in `runs/`.
 
-Release 1.0 is signed off: `signoff run signoff/mangrove_srch.toml --release` on the build of run
-release-1.0 gave SIGNOFF PASS with 29 checks passed and 5 not applicable. Run release-1.0 is
-`make signoff` on a clean checkout of commit 2281e3d with `build/` empty. That command's own verdict
-was SIGNOFF FAIL on one check alone, `record`, because `runs/signoff.csv` then held the figures of
-run close4 (setup -28.9 ps, now +0.2 ps). The figures were recorded again on the same build
-(`signoff run --record`, SIGNOFF PASS) and committed, and the release run compared against them. The
-project's own checks on the routed layout (scan shift, four-state run, SLVT share, register-file port
-slack) and the hand-off views and their read-back passed in the same `make signoff`.
+Release 1.1 is signed off. Run release-1.1 is `make signoff` on a clean checkout of commit 69146f4
+with `build/` empty, as one command, and its sign-off gave SIGNOFF PASS with 29 checks passed and 5
+not applicable; `signoff run signoff/mangrove_srch.toml --release` on the same build gave SIGNOFF PASS
+as well. The project's own checks on the routed layout (scan shift, four-state run, SLVT share,
+register-file port slack) and the hand-off views and their read-back passed in the same command. The
+run rebuilt the layout of release 1.0 unchanged, so the figures below are those of both.
 `signoff/pending` is empty. The setup margin is thin: +0.2 ps on `core_rst_n` into the reset
 synchronizer and +1.7 ps on a finger's filter register at SS.
 
 ## Targets and results
 
-Bench figures come from `make bench`. Layout figures come from run release-1.0, which is
-`make signoff` on a clean checkout of commit 2281e3d (`runs/release-1.0.rst`), with extracted
+Bench figures come from `make bench`. Layout figures come from run release-1.1, which is
+`make signoff` on a clean checkout of commit 69146f4 (`runs/release-1.1.rst`), with extracted
 parasitics and propagated clocks.
 
 | Target | Specification | Measured |
@@ -47,15 +45,17 @@ parasitics and propagated clocks.
 | Static IR drop | within 2% per rail | VDD 0.68% (4.75 mV, at result bank 1), VSS 0.55% (3.88 mV) at TT, fed at the M9 pins (estimate: typical-only SRAM models); map in `doc/ir_drop.png` |
 | SLVT share | at most 35% of cells | 6.0% of 67,267 cells (`make vt-share DB_STAGE=6_final`) |
 | Register file | flops, per-port setup slack at SS | 4 x 6 x 46 flops; worst port +92.5 ps (rf_wr_data_0); table in the specification |
-| DRC | nothing beyond a stock block | 0 markers beyond a stock block in the windows that sign-off drew |
+| DRC | nothing beyond a stock block | 0 markers beyond a stock block in the windows that sign-off drew and in twelve further draws, 191 of 242 windows in all (`runs/release-1.1.rst`) |
 | LVS, equivalence | clean | pass |
 | Power | reported | 39.5 mW on the workload at TT, 11.7 mW in the macros |
 | Size | about 50,000 cells (estimate) | 65,895 cells at synthesis, 67,267 placed and routed |
 | Coverage, mutants | coverage from RTL freeze, mutants | 99.5% lines, 98.1% branches; 96.7% and 90% of mutants caught |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of run release-1.0 at commit 2281e3d (`runs/release-1.0.rst`).
+Release 1.1 is the layout of run release-1.1 at commit 69146f4 (`runs/release-1.1.rst`). It is the
+layout of release 1.0 (run release-1.0, commit 2281e3d), rebuilt unchanged by one `make signoff`
+that gave SIGNOFF PASS. Since then the hand-off check also reads the per-corner SDC files back.
 
 Delivered:
 
@@ -100,8 +100,10 @@ to outlive it.
 | `make tables` | Timing by mode, corner and clock, and the ten worst functional paths, from the last full sign-off |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC and Liberty models of the routed block, in `build/handoff/views` |
 | `make handoff-check` | Reads each view back with the tool that would consume it and compares the models with the block |
+| `make drc-draws` | After `make signoff`: the DRC deck on twelve further window draws (`--seed 1` to `12`, about 30 minutes), and the map of the windows covered |
 
-`tests/cases/report_scripts.sh` runs the report scripts on their bad inputs, and
+`tests/cases/report_scripts.sh` runs the report scripts, the DRC window map among them, on their bad
+inputs, and
 `make handoff-check-failing` the hand-off check on a truncated LEF, a constraint file that sources a
 machine path and a corner constraint file without the minimum delays of `west_data`; each must fail.
 
@@ -122,8 +124,9 @@ machine path and a corner constraint file without the minimum delays of `west_da
 
 ## What is open
 
-- The DRC deck ran on the 49 of the die's 242 windows that sign-off draws; the other windows were not
-  checked.
+- The DRC deck runs on a draw of 49 of the die's 242 windows. With twelve further draws (`make
+  drc-draws`) it reached 191 windows without a marker beyond a stock block's; the other 51, most of
+  them over the sample banks, were not checked.
 - The IR drop is fed at every M9 pin shape, so it leaves out the package, and the SRAMs have only
   typical models: the drop, power and SRAM path figures are estimates.
 - Coverage is 99.5% of lines and 98.1% of branches. The searcher's 14-bit coherent and 18-bit energy
@@ -135,9 +138,11 @@ machine path and a corner constraint file without the minimum delays of `west_da
   change), and the second window row's fill condition inverted (the SRAM holds its read data).
 - The size is about 66,000 cells against the 50,000 of the estimate; the specification records the
   correction unit by unit.
-- The Liberty models are optimistic for hold by up to 62.5 ps at the block's pins, and
-  `fabric_rst_n` setup is 36.7 ps pessimistic for a reason not traced (`doc/integration.rst`).
-- No scan capture mode (test_mode 1, scan_en 0) is timed, and the per-corner SDC files are not read
-  back by `make handoff-check`.
+- The Liberty models are optimistic for hold by up to 55.7 ps at the block's pins. `fabric_rst_n`
+  setup is 29.7 ps pessimistic, because the model's setup arc is 39.5 ps longer than the block's
+  worst path needs; why the model writer gives it was not traced (`doc/integration.rst`).
+- The hand-off mode SDC files count from a reference register whose clock arrives 1.7 ps after the SS
+  mean, so timed with them `core_rst_n` reads -1.5 ps at func SS against +0.2 ps in sign-off.
+- No scan capture mode (test_mode 1, scan_en 0) is timed.
 - LVS as sign-off runs it traces metal to the cells' pins and does not see a supply pin left off its
   net; the grid check and the hand-off supply-netlist check do.
