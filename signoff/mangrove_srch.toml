@@ -51,11 +51,13 @@ reason = "the core reset pin is asynchronous and enters its own two-stage synchr
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n_q", "u_core_reset_sync.stage[1]"]
+stages = 2
 reason = "the registered bus reset enters the core through a two-stage synchronizer, and the synchronized core reset reaches the fabric as a status level through one"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge_core.bridge_ack", "u_bridge_fabric.bridge_req", "u_core.search_busy", "u_core.u_capture.capture_done", "u_core_regs.capture_done_toggle", "u_core_regs.config_error", "u_core_regs.search_done_toggle"]
+stages = 2
 reason = "bridge handshake and status levels, each through a two-stage synchronizer"
 
 [[crossing]]

@@ -2179,6 +2179,30 @@ module mangrove_srch_tb;
       check_reset_state(label, 1'b1, 1'b0);
     endtask
 
+    task automatic capture_reset(input string label);
+      logic [31:0] data;
+
+      // Stop a capture part way with a core reset
+      start_capture();
+      west_go(64'd1 << 40, 0, 0);
+      core_wait(1500);
+      note($sformatf("%s: core reset with %0d beats of the capture taken", label, beat_count));
+      core_reset(1'b0);
+      wait_core_ready(label);
+
+      // Send more than a buffer of beats, which must not finish the stopped capture
+      west_go(64'd4400, 0, 0);
+      west_wait_done(6000);
+      core_wait(20);
+      reg_read(A_CORE_STATUS, data);
+      if (data[2:1] !== 2'b00)
+        fail($sformatf("%s: CORE_STATUS 0x%08h, the capture went on after the core reset", label, data));
+      reg_read(A_STATUS, data);
+      if (data[3] !== 1'b0)
+        fail($sformatf("%s: STATUS 0x%08h shows a capture done after the core reset", label, data));
+      note($sformatf("%s: 4400 beats after the reset left the capture stopped", label));
+    endtask
+
     task automatic fabric_traffic_reset(input string label);
       logic [31:0] data;
       bit error;
@@ -2259,6 +2283,9 @@ module mangrove_srch_tb;
       wait_core_ready("both resets");
       check_reset_state("after both resets", 1'b1, 1'b1);
       functional_check("after both resets");
+
+      // A core reset in the middle of a capture
+      capture_reset("core reset in a capture");
 
       // Each reset alone in mid-traffic, with an access in the first cycle after it
       core_traffic_reset("core reset in traffic");
