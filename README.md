@@ -136,10 +136,13 @@ machine path and a corner constraint file without the minimum delays of `west_da
   that the core never sees (the interface allows an access caught by a fabric reset to be performed
   once or not at all), bit 4 of the sequencer's jump pilot counter stuck at 0 (only unused jumps
   change), and the second window row's fill condition inverted (the SRAM holds its read data).
-  A second draw (`--seed 1`, `runs/review-seed-1.rst`) left two: a capture that ran on through a core
+  A second draw (`--seed 1`, `runs/review-mutants.rst`) left two: a capture that ran on through a core
   reset, now caught by the `reset_random` run, and a synchronizer one stage short, which only moves
   a status within its stated bound and which the crossings check now rejects on the netlist
-  (`stages = 2`).
+  (`stages = 2`). Two more draws (`--seed 2` and `3`) left ten. Six change no output by the
+  reasoning in that record and one shows only with delays; three are open with no test: a bit of
+  finger 1's held quick-paging product, finger 1's PN load one cycle after its arm write, and a bit
+  of finger 2's early-tap carry, each of which matters only near a threshold or in one cycle.
 - The size is about 66,000 cells against the 50,000 of the estimate; the specification records the
   correction unit by unit.
 - The Liberty models are optimistic for hold by up to 55.7 ps at the block's pins. `fabric_rst_n`
