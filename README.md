@@ -100,12 +100,12 @@ to outlive it.
 | `make tables` | Timing by mode, corner and clock, and the ten worst functional paths, from the last full sign-off |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC and Liberty models of the routed block, in `build/handoff/views` |
 | `make handoff-check` | Reads each view back with the tool that would consume it and compares the models with the block |
-| `make drc-draws` | After `make signoff`: the DRC deck on twelve further window draws (`--seed 1` to `12`, about 30 minutes), and the map of the windows covered |
+| `make drc-draws` | After `make signoff`: the DRC deck on twelve further window draws (`--seed 1` to `12`, about 40 minutes on 14 cores), and the map of the windows covered |
 
 `tests/cases/report_scripts.sh` runs the report scripts, the DRC window map among them, on their bad
-inputs, and
-`make handoff-check-failing` the hand-off check on a truncated LEF, a constraint file that sources a
-machine path and a corner constraint file without the minimum delays of `west_data`; each must fail.
+inputs, and `make handoff-check-failing` runs the hand-off check on a truncated LEF, a constraint file
+that sources a machine path and a corner constraint file without the minimum delays of `west_data`;
+each must fail.
 
 ## Layout of the repository
 
