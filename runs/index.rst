@@ -121,3 +121,14 @@ Area is the standard-cell area without macros.
      - 67,267 placed
      - 9,258
      - :doc:`release-1.1`
+   * - release-1.1-recheck
+     - as trial-24
+     - make signoff, clean checkout of fdd6322; SIGNOFF PASS; release-1.1's layout rebuilt unchanged
+     - +0.2 func SS (sign-off)
+     - 0
+     - +7.3 func FF; +37.1 shift SS (core_rst_n)
+     - 0 (global route)
+     - 0 router; 0 deck markers beyond a stock block in 49 of 242 windows
+     - 67,267 placed
+     - 9,258
+     - :doc:`release-1.1`

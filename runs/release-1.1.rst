@@ -126,6 +126,24 @@ reached lie almost all over the four sample banks in the north-west (the SRAMs a
 the deck) and at the east edge north of the result banks, with four more scattered ones. ``make
 drc-draws`` repeats these runs after ``make signoff``.
 
+Repeated at fdd6322
+-------------------
+
+After the per-corner read-back, the DRC draws, the new ``reset_random`` step and the ``stages``
+setting of the crossing entries had landed, ``make signoff RUN_NAME=release-1.1-recheck`` ran once
+more on a clean clone of fdd6322. It ended with exit status 0 after 4,073 s, and ``--release`` on
+that build gave SIGNOFF PASS in 641 s::
+
+    PASS  crossings    7 of 7 items passed, 78 s
+    PASS  bench        16 of 16 items passed, 258 s
+    PASS  gatesim      24 of 24 items passed, 492 s
+    PASS  mutants      2 of 2 items passed, 601 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mangrove_srch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The hand-off check passed with its four new corner sessions, and the netlist, abstract, SDC files,
+models and chain listing are again identical to release-1.1's, so the layout is the same.
+
 Not checked
 -----------
 

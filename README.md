@@ -18,7 +18,9 @@ with `build/` empty, as one command, and its sign-off gave SIGNOFF PASS with 29 
 not applicable; `signoff run signoff/mangrove_srch.toml --release` on the same build gave SIGNOFF PASS
 as well. The project's own checks on the routed layout (scan shift, four-state run, SLVT share,
 register-file port slack) and the hand-off views and their read-back passed in the same command. The
-run rebuilt the layout of release 1.0 unchanged, so the figures below are those of both.
+run rebuilt the layout of release 1.0 unchanged, so the figures below are those of both. A second clean
+`make signoff` at fdd6322, with the later bench, crossing and hand-off-check changes, gave SIGNOFF
+PASS again on the same layout.
 `signoff/pending` is empty. The setup margin is thin: +0.2 ps on `core_rst_n` into the reset
 synchronizer and +1.7 ps on a finger's filter register at SS.
 
