@@ -29,8 +29,12 @@ Hand-off views
        as M9 straps, obstructions over the whole outline on M1 to M8
      - Chip floorplan, placement and routing
    * - ``mangrove_srch_func_ss.lib``, ``_func_ff``, ``_shift_ss``, ``_shift_ff``
-     - Timing models per mode and corner, with ``VDD`` and ``VSS`` as supply pins
-     - Chip setup budgets (see Timing models)
+     - Timing models per mode and corner with the late clock-to-output arcs, ``VDD`` and ``VSS`` as
+       supply pins
+     - Chip setup checks (see Timing models)
+   * - ``mangrove_srch_func_ss_early.lib`` and the same for each mode and corner
+     - The same models with the early clock-to-output arcs
+     - Chip hold checks
    * - ``mangrove_srch.v``
      - Netlist without supply pins and without physical-only cells, 67,273 instances with the six
        SRAMs
@@ -41,20 +45,22 @@ Hand-off views
    * - ``mangrove_srch_ss.spef``, ``_tt``, ``_ff``
      - Parasitics of the routed block
      - Timing with the netlist
-   * - ``mangrove_srch_func.sdc``, ``_shift.sdc``
-     - The block's constraints per mode, with each port delay counted from the clock pin of a
-       reference register
-     - Timing the block netlist, hold at the block's pins
-   * - ``mangrove_srch_func_ss.sdc``, ``_func_ff``, ``_shift_ss``, ``_shift_ff``
-     - The same per mode and corner, with each port delay counted from the clock edge at the port
-     - Port budgets in numbers, for a reader without the block netlist
+   * - ``mangrove_srch_func_ss.sdc``, ``_func_tt``, ``_func_ff``, and the same for ``shift``
+     - The block's constraints per mode and corner, with each port delay counted from the clock pin of
+       the reference register that sign-off uses at that corner
+     - Timing the block netlist with SPEF, hold at the block's pins
+   * - ``mangrove_srch_func_ss_model.sdc``, ``_func_ff_model``, ``_shift_ss_model``, ``_shift_ff_model``
+     - The port constraints per mode and corner, with each port delay counted from the clock edge at
+       the port
+     - Timing the models, port budgets in numbers
    * - ``mangrove_srch_scan_chains.txt``
      - Domain, length and stages of each scan chain, from ``scan_in`` to ``scan_out``
      - ATPG (see Scan)
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction and differ
-only in their header. The reference registers of the mode files need the block netlist. Their names
-and the mean clock arrivals are in each file's header, and both change with every layout.
+only in their header. The reference registers of the netlist SDC files need the block netlist. Their
+names, clock arrivals and the mean arrival of each clock are in each file's header, and they change
+with every layout.
 
 SRAM macros
 ~~~~~~~~~~~
@@ -381,99 +387,90 @@ bounded to 888 ps from the port to the synchronizer, without clock latency, and 
 In shift it is timed as an ordinary input with hold. ``test_mode`` and ``scan_en`` are held by case
 analysis and have no timed path. Every output comes from a flop.
 
-In the per-corner files an input delay is the value above plus the mean arrival, and an output delay
-the value less it. At func SS, for example, ``west_data`` has a maximum input delay of 654.1 ps and a
-minimum of 299.1 ps from the ``core_clk`` edge at the port.
+The netlist SDC files count each port delay from the clock pin of a reference register, the
+register nearest the mean clock arrival at that corner. Sign-off chooses it in the same way at each
+corner, so the files give exactly the sign-off's port slack. In the model SDC files the reference
+register's clock arrival is a number: an input delay is the value above plus the register's late
+arrival for ``-max`` and its early arrival for ``-min``, as OpenSTA applies a reference pin, and an
+output delay is the value less it. At func SS, for example, ``west_data`` has a maximum input delay of
+674.9 ps and a minimum of 278.3 ps from the ``core_clk`` edge at the port. The model SDC files keep the
+global 5% derates for your cells around the block and leave out the SRAM derates, which bind to
+nothing outside it.
 
-The mode files count from a reference register chosen for SS and FF together, whose ``core_clk``
-arrives 1.7 ps after the SS mean that sign-off counts from. Timed on the routed block with the mode
-files, every ``core_clk`` port therefore moves by 1.7 ps at func SS (0.4 ps in shift), and
-``core_rst_n`` shows -1.5 ps against +0.2 ps at sign-off. The ``fabric_clk`` ports agree within
-0.1 ps.
+The hand-off check times the routed block with each netlist SDC file and with the sign-off's own
+constraints, and the models with each model SDC file and with the constraints taken from the block
+session, and fails where any port's setup or hold slack differs by more than 1 ps. In run
+release-1.2 every port agreed within 0.05 ps, in both modes at SS, TT and FF.
 
 Timing models
 -------------
 
-Each model holds the block's port arcs in one mode at one corner. The inputs have setup and hold arcs
-to their clock, the outputs clock-to-output arcs and each clock pin its insertion delay. In func,
-``core_rst_n`` has no hold arc. ``ahb_htrans[0]`` has no load inside the block, because NONSEQ and SEQ
-are handled alike, and has no arc. ``VDD`` and ``VSS`` are supply pins with a ``voltage_map`` at the
-corner's voltage (0.63 V at SS, 0.77 V at FF), and a chip netlist without supplies leaves no input
-floating. The models hold no power data, and there is no TT model. Their ``area`` is the cell area
-(12,158 um2 in every model), not the 22,063 um2 outline, so take the block's size from the abstract.
+Each mode and corner has two models of the block's ports. Both hold a setup and a hold arc for each
+input to its clock and the insertion delay of each clock pin. The clock-to-output arcs are the block's
+late ones in ``mangrove_srch_MODE_CORNER.lib`` and its early ones in
+``mangrove_srch_MODE_CORNER_early.lib``, because a Liberty arc has one delay. Read the first for setup
+and the second for hold, in OpenSTA with ``read_liberty -max`` and ``read_liberty -min`` in one session
+(the cell is ``mangrove_srch`` in both), or in separate setup and hold runs.
 
-Use the models for the chip's setup budgets. Take hold at the block's pins from the netlist with SPEF
-and the hand-off SDC, or use the models with a hold margin of at least 55.7 ps. Each model was timed in
-a wrapper against the block itself with the same constraints. The table gives the model's slack less
-the block's, in ps, over both modes and both corners, from the hand-off check of run release-1.1.
-A positive difference means that the model is optimistic.
+The arcs carry the block's 5% derates and its clock uncertainty is not in them. Exempt the block's
+cell from your derates, as in the example below, and time the pins with the model SDC file of the mode
+and corner, which keeps the maximum delay of 888 ps on ``core_rst_n`` in func. The setup arc of
+``core_rst_n`` in func is set so that this bound gives the block's slack, so time that pin under the
+bound and not against the clock.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
+.. code-block:: tcl
 
-   * - Port group
-     - Setup
-     - Hold
-   * - ``west_valid``, ``west_data``
-     - +8.8 to +9.9
-     - +15.8 to +37.6
-   * - ``east_*``
-     - +10.2 to +23.2
-     - +23.5 to +35.4
-   * - ``ahb_*`` inputs
-     - +10.3 to +12.8
-     - +8.5 to +20.2
-   * - ``ahb_*`` outputs
-     - +1.0 to +5.9
-     - +19.3 to +30.9
-   * - ``scan_in``
-     - -10.2 to +8.3
-     - +16.3 to +37.9
-   * - ``scan_out``
-     - +8.6 to +24.3
-     - +21.1 to +31.6
-   * - ``core_rst_n``
-     - +246.9 (func SS), +155.0 (func FF), -4.7 to +3.4 (shift)
-     - +21.5 to +45.3 (shift only)
-   * - ``fabric_rst_n``
-     - -29.7 to -5.4
-     - +25.2 to +55.7
+   read_liberty -max mangrove_srch_func_ss.lib
+   read_liberty -min mangrove_srch_func_ss_early.lib
+   # after linking and reading mangrove_srch_func_ss_model.sdc or your own constraints
+   foreach lib {mangrove_srch_func_ss mangrove_srch_func_ss_early} {
+     set_timing_derate -early -cell_delay 1.0 [get_lib_cells $lib/mangrove_srch]
+     set_timing_derate -late -cell_delay 1.0 [get_lib_cells $lib/mangrove_srch]
+   }
 
-Setup agrees within 24.3 ps except on the two resets. The 888 ps bound on ``core_rst_n`` ignores clock
-latency, whereas the model's setup arc carries the capture latency, so the model does not enforce the
-bound. At func SS the block meets the bound by 0.2 ps, where the model shows +247.1 ps. Time
-``core_rst_n`` in func with the netlist and the hand-off SDC.
+In func, ``core_rst_n`` has no hold arc. ``ahb_htrans[0]`` has no load inside the block, because NONSEQ
+and SEQ are handled alike, and has no arc. ``VDD`` and ``VSS`` are supply pins with a ``voltage_map``
+at the corner's voltage (0.63 V at SS, 0.77 V at FF), and a chip netlist without supplies leaves no
+input floating. The models hold no power data, and there is no TT model. Their ``area`` is the cell
+area (12,158 um2 in every model), not the 22,063 um2 outline, so take the block's size from the
+abstract.
 
-``fabric_rst_n`` is 29.7 ps pessimistic at func SS, and the pessimism is in the model's setup arc.
-The arc is 216.2 ps from the ``fabric_clk`` pin. The block's worst path from the pin, to a status
-register, takes 249.8 ps and 24.4 ps of setup against 97.5 ps of capture clock latency, which makes
-176.7 ps. The model's driver delay into the pin is 11.6 ps shorter than the block's, which takes back
-part of the 39.5 ps. Why the model writer gives the longer arc was not traced.
+How the arcs are set
+~~~~~~~~~~~~~~~~~~~~
 
-Hold is optimistic in every group, by 8.5 to 55.7 ps. In shift at SS the model shows +84.7 ps on
-``core_rst_n`` against the block's +39.4 ps. The model keeps one clock-to-output table per arc, near
-the late path, its input hold arcs are smaller than the block's, and its clock arcs do not depend on
-the slew at the clock pin. Every setup and hold arc is a single value, whatever the slew at the data
-pin.
+``write_timing_model`` gives the pins, buses, pin capacitances and the shape of each clock-to-output
+table, but its arc values were up to 55.7 ps optimistic in hold and 23.2 ps in setup against the block
+in run release-1.1. The release-1.1 models were read against the block's paths at func SS, and three
+causes account for every port group.
 
-The hand-off check also times each model with the per-corner SDC of its mode and corner, as a chip
-without the block netlist would. Outside ``core_rst_n`` in func, the model's slack then differs from
-the block's by -22.5 to +28.4 ps in setup and by -10.2 to +64.5 ps in hold. The per-corner files
-count from the mean arrival as a plain number, without the 5% derates that the block's own
-constraints put on the reference register's clock path, and the model's own differences above come
-on top.
+* The writer ignores ``set_timing_derate``. Models written with and without the derates are
+  identical, and each clock-to-output arc equals the block's late path divided by 1.05 (``east_sym[2]``:
+  433.9 ps against 454.2 ps / 1.05). Setup loses 5% of the clock-to-output path, hold 5% of the clock
+  tree and the data path on both sides.
+* The writer counts each input arc from the port ahead of the SDC's driving cell, so the arc holds
+  the driver's delay and your driver adds it again. Most pins load the driver lightly and the effect is
+  a few picoseconds. ``fabric_rst_n`` has 13.6 fF, and its setup arc, 216.2 ps, is the block's worst
+  path from the pin (176.7 ps, to a status register) plus 56.7 ps of driver delay less 17.3 ps of lost
+  derates. Written without the driving cells, the arc is 159.4 ps.
+* One clock-to-output value serves setup and hold, so the early path is lost.
 
-If you write the models again, note two things about ``write_timing_model``:
+The hand-off writer therefore keeps only the structure and sets every value again from the routed
+block with its own constraints (``scripts/handoff_liberty.tcl`` and
+``scripts/handoff_liberty_arcs.tcl``). For each input and transition, the setup arc follows from the
+block's setup slack at the port, and the hold arc from its hold slack. Each clock-to-output arc is the
+block's late or early arrival at the port less the clock's arrival at the model pin, and each table
+keeps its slope over the load. The arrivals at the model's pins are those that a chip's timer computes
+for the constraints' driver into the model's pin capacitance, with the global derates. In the block
+the same driver sees the pin's wire as a resistive net and takes up to 7.4 ps longer (4.8 ps on the
+``fabric_clk`` pin, whose wire runs 80 um to the first buffer), and the arcs take that difference in.
 
-* Write one corner per session. With several corners loaded, the FF model takes the SS
-  clock-to-output times and hides hold.
-* The tool adds a clock port's driving cell to every arc of that clock. ``scripts/handoff_liberty.tcl``
-  therefore drops the driving cells of ``core_clk`` and ``fabric_clk`` before it writes the model, and
-  you bring your own clock driver into pins of 8.0 fF (``core_clk``) and 8.6 fF (``fabric_clk``) at
-  func SS. The clock arcs ignore the pin's slew, and the model does not see a slow edge at the pin.
-  With the assumed ``BUFx2_ASAP7_75t_R`` on ``core_clk``, the driver takes 27.6 ps into the model
-  pin at SS, and 25.8 ps (early) to 30.5 ps (late) into the block with its derates.
+The models therefore reproduce the block's port slack exactly where your pins are driven and loaded
+as the constraints assume (``BUFx2_ASAP7_75t_R`` and 5 fF). The hand-off check holds every port group
+to at most 5 ps optimistic and 30 ps pessimistic in setup and in hold, in both modes at SS and FF,
+and in run release-1.2 the largest difference was 0.1 ps. A stronger driver on ``fabric_clk``,
+``fabric_rst_n`` or a long output wire moves the result by part of the figures above, which the
+models can't show: every setup and hold arc is a single value, whatever the slew at the pins. Time
+those pins with the netlist and SPEF where your drivers differ.
 
 Supplies and power grid
 -----------------------
@@ -547,6 +544,12 @@ The block has eight scan chains of ``SDFHx1_ASAP7_75t_L``, from ``scan_in[n]`` t
 chain crosses a clock. In mode ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at
 100 MHz, every clock gate is held open and the synchronized resets are held inactive. Because the
 clocks are asynchronous, you may shift the fabric chain with its clock skewed against ``core_clk``.
+
+In the capture cycle ``test_mode`` stays 1 and ``scan_en`` is 0, so every flop loads its functional
+input and every clock gate follows its functional enable. The synchronized resets stay inactive, and
+``fabric_rst_n`` acts on the fabric flops as in func. The capture cycle is timed at 100 MHz on both
+clocks (*Mangrove-SRCH specification*, section Scan capture). The paths between the clocks have no
+hold check, so pulse only one clock in a capture cycle and let your ATPG tool model the clock gates.
 
 .. list-table::
    :header-rows: 1

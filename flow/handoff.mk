@@ -14,6 +14,8 @@ FLOW_RESULTS ?= $(HANDOFF_PROJECT)/build/flow/results/asap7/mangrove_srch/base
 HANDOFF_MODES = func shift
 HANDOFF_MODEL_CORNERS = ss ff
 HANDOFF_SPEF_CORNERS = ss tt ff
+HANDOFF_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(mode)_$(corner)))
+HANDOFF_MODEL_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(mode)_$(corner)))
 
 # Platform files
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -25,24 +27,29 @@ HANDOFF_MACRO_LIBS = $(HANDOFF_LIB_DIR)/fakeram_256x64.lib $(HANDOFF_LIB_DIR)/fa
 
 # Liberty by corner
 # LVT and SLVT cells as in flow/config.mk, the RVT buffer that drives the ports in the constraints,
-# and the SRAM macros, which have a typical view only.
+# and the SRAM macros, which have a typical view only. The sequential cells come from a run-time
+# copy without the condition on the clock gate's clock arc: with it, OpenSTA passes no edge through
+# a gate whose test enable is held at 1, which leaves every gated register untimed in shift. The
+# sign-off times them, so the views must too.
+HANDOFF_LIBERTY_WORK = $(HANDOFF_WORK)/liberty
+handoff_seq_lib = $(HANDOFF_LIBERTY_WORK)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
 handoff_cell_libs = $(foreach vt,LVT SLVT,\
   $(HANDOFF_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(HANDOFF_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(HANDOFF_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(call handoff_seq_lib,$(vt),$(1)) \
   $(HANDOFF_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 handoff_driver_lib = $(HANDOFF_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
 handoff_libs = $(call handoff_cell_libs,$(1)) $(call handoff_driver_lib,$(1)) $(HANDOFF_MACRO_LIBS)
 handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
-HANDOFF_LIBERTY = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),\
-  $(HANDOFF_VIEWS)/mangrove_srch_$(mode)_$(corner).lib))
+HANDOFF_LIBERTY = $(foreach run,$(HANDOFF_MODEL_RUNS),\
+  $(HANDOFF_VIEWS)/mangrove_srch_$(run).lib $(HANDOFF_VIEWS)/mangrove_srch_$(run)_early.lib)
 HANDOFF_FILES = $(HANDOFF_VIEWS)/mangrove_srch.gds $(HANDOFF_VIEWS)/mangrove_srch.lef \
   $(HANDOFF_VIEWS)/mangrove_srch.v $(HANDOFF_VIEWS)/mangrove_srch_pg.v \
   $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF_VIEWS)/mangrove_srch_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS)/mangrove_srch_$(mode).sdc \
-    $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(HANDOFF_VIEWS)/mangrove_srch_$(mode)_$(corner).sdc)) \
+  $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_VIEWS)/mangrove_srch_$(run).sdc) \
+  $(foreach run,$(HANDOFF_MODEL_RUNS),$(HANDOFF_VIEWS)/mangrove_srch_$(run)_model.sdc) \
   $(HANDOFF_LIBERTY) $(HANDOFF_VIEWS)/mangrove_srch_scan_chains.txt
 
 # An OpenROAD session with its log; the log is printed in part when the session fails
@@ -92,35 +99,76 @@ $(HANDOFF_VIEWS)/mangrove_srch_scan_chains.txt: $(FLOW_RESULTS)/scan_chains.txt
 	  echo "# Every stage is an SDFHx1 with QN only, so each stage inverts. Copied by flow/handoff.mk."; \
 	  cat $<; } >$@.part && mv $@.part $@
 
-$(HANDOFF_VIEWS)/mangrove_srch_%.sdc $(HANDOFF_VIEWS)/mangrove_srch_%_ss.sdc $(HANDOFF_VIEWS)/mangrove_srch_%_ff.sdc &: \
-    $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
-    $(HANDOFF_PROJECT)/flow/mangrove_srch.sdc $(HANDOFF_PROJECT)/scripts/handoff_sdc.tcl
-	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
-	@echo "handoff: writing the $* constraints"
-	@HANDOFF_ODB=$< HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_MODE=$* HANDOFF_OUT=$(@D)/mangrove_srch_$*.sdc \
+# Constraints by mode and corner, each read on the routed database at its corner alone
+# The SS and FF sessions also write the port delays as numbers for the timing models.
+handoff_sdc_recipe = \
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs; \
+	echo "handoff: writing the $(1) constraints at $(call handoff_upper,$(2))"; \
+	HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_MODE=$(1) \
+	  HANDOFF_CORNER=$(call handoff_upper,$(2)) HANDOFF_OUT=$(HANDOFF_VIEWS)/mangrove_srch_$(1)_$(2).sdc \
+	  $(if $(filter $(2),$(HANDOFF_MODEL_CORNERS)),HANDOFF_MODEL_OUT=$(HANDOFF_VIEWS)/mangrove_srch_$(1)_$(2)_model.sdc) \
 	  HANDOFF_RESULTS_NAME=$(notdir $(FLOW_RESULTS)) HANDOFF_SDC=$(HANDOFF_PROJECT)/flow/mangrove_srch.sdc \
-	  HANDOFF_LIBS_SLOW='$(call handoff_libs,SS)' HANDOFF_LIBS_FAST='$(call handoff_libs,FF)' \
-	  $(call handoff_openroad,$(HANDOFF_PROJECT)/scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$*.log)
-	@grep '^handoff' $(HANDOFF_WORK)/logs/sdc_$*.log
+	  HANDOFF_LIBS='$(call handoff_libs,$(call handoff_upper,$(2)))' \
+	  $(call handoff_openroad,$(HANDOFF_PROJECT)/scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(1)_$(2).log); \
+	grep '^handoff' $(HANDOFF_WORK)/logs/sdc_$(1)_$(2).log
 
-# Timing models, one session per mode and corner
-# Each model is written from the hand-off constraints of its mode.
+define handoff_sdc_rule
+$(HANDOFF_VIEWS)/mangrove_srch_$(1)_$(2).sdc $(if $(filter $(2),$(HANDOFF_MODEL_CORNERS)),$(HANDOFF_VIEWS)/mangrove_srch_$(1)_$(2)_model.sdc) &: \
+    $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(HANDOFF_PROJECT)/flow/mangrove_srch.sdc \
+    $(HANDOFF_PROJECT)/scripts/handoff_sdc.tcl | $(HANDOFF_LIBERTY_WORK)/.done
+	$$(call handoff_sdc_recipe,$(1),$(2))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SPEF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
+# Sequential Liberty without the clock gate's arc condition
+$(HANDOFF_LIBERTY_WORK)/.done:
+	@mkdir -p $(@D)
+	@echo "handoff: copying the sequential Liberty without the clock gate's arc condition"
+	@for corner in SS TT FF; do for vt in LVT SLVT; do \
+	  source=$(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_$${vt}_$${corner}_nldm_220123.lib; \
+	  target=$(HANDOFF_LIBERTY_WORK)/asap7sc7p5t_SEQ_$${vt}_$${corner}_nldm_220123.lib; \
+	  sed 's/^\( *\)when : "(ENA) + (!ENA \* SE)";/\1/' $$source >$$target.part || exit 1; \
+	  removed=$$(diff $$source $$target.part | grep -c '^<' || true); \
+	  test $$removed -gt 0 || { echo "handoff: FAIL: no clock gate condition found in $$source"; exit 1; }; \
+	  mv $$target.part $$target; \
+	done; done
+	@touch $@
+
+# Timing models, two sessions per mode and corner
+# The first takes the block's timing at its ports from the hand-off constraints of its mode and
+# corner, the second sets the arcs against the model's pins in the wrapper and writes the late model
+# for setup and the early one for hold.
 handoff_liberty_recipe = \
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs; \
-	echo "handoff: writing the $(1) model at $(call handoff_upper,$(2))"; \
+	echo "handoff: writing the $(1) models at $(call handoff_upper,$(2))"; \
 	HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	  HANDOFF_MODE=$(1) HANDOFF_CORNER=$(call handoff_upper,$(2)) HANDOFF_CONSTRAINTS=$(HANDOFF_VIEWS)/mangrove_srch_$(1).sdc \
-	  HANDOFF_OUT=$@ HANDOFF_TEMP=$(HANDOFF_WORK)/logs HANDOFF_LIBS='$(call handoff_libs,$(call handoff_upper,$(2)))' \
+	  HANDOFF_MODE=$(1) HANDOFF_CORNER=$(call handoff_upper,$(2)) \
+	  HANDOFF_CONSTRAINTS=$(HANDOFF_VIEWS)/mangrove_srch_$(1)_$(2).sdc HANDOFF_TEMP=$(HANDOFF_WORK)/logs \
+	  HANDOFF_LIBS='$(call handoff_libs,$(call handoff_upper,$(2)))' \
 	  $(call handoff_openroad,$(HANDOFF_PROJECT)/scripts/handoff_liberty.tcl,$(HANDOFF_WORK)/logs/liberty_$(1)_$(2).log); \
-	grep '^handoff' $(HANDOFF_WORK)/logs/liberty_$(1)_$(2).log
+	grep '^handoff' $(HANDOFF_WORK)/logs/liberty_$(1)_$(2).log; \
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(call handoff_upper,$(2)) HANDOFF_TEMP=$(HANDOFF_WORK)/logs \
+	  HANDOFF_LIBS='$(call handoff_driver_lib,$(call handoff_upper,$(2)))' \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_VIEWS)/mangrove_srch_$(1)_$(2)_model.sdc \
+	  HANDOFF_WRAPPER=$(HANDOFF_PROJECT)/tests/cases/handoff_wrapper.v \
+	  HANDOFF_OUT=$(HANDOFF_VIEWS)/mangrove_srch_$(1)_$(2).lib HANDOFF_OUT_EARLY=$(HANDOFF_VIEWS)/mangrove_srch_$(1)_$(2)_early.lib \
+	  sta -no_init -no_splash -threads 1 -exit $(HANDOFF_PROJECT)/scripts/handoff_liberty_arcs.tcl \
+	  >$(HANDOFF_WORK)/logs/liberty_arcs_$(1)_$(2).log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_WORK)/logs/liberty_arcs_$(1)_$(2).log; \
+	       echo "handoff: FAIL: scripts/handoff_liberty_arcs.tcl stopped, see $(HANDOFF_WORK)/logs/liberty_arcs_$(1)_$(2).log"; exit 1; }; \
+	grep '^handoff' $(HANDOFF_WORK)/logs/liberty_arcs_$(1)_$(2).log
 
-$(HANDOFF_VIEWS)/mangrove_srch_func_%.lib: $(HANDOFF_VIEWS)/mangrove_srch_func.sdc $(FLOW_RESULTS)/6_final.odb \
-    $(FLOW_RESULTS)/6_final.spef $(HANDOFF_PROJECT)/scripts/handoff_liberty.tcl
-	$(call handoff_liberty_recipe,func,$*)
-
-$(HANDOFF_VIEWS)/mangrove_srch_shift_%.lib: $(HANDOFF_VIEWS)/mangrove_srch_shift.sdc $(FLOW_RESULTS)/6_final.odb \
-    $(FLOW_RESULTS)/6_final.spef $(HANDOFF_PROJECT)/scripts/handoff_liberty.tcl
-	$(call handoff_liberty_recipe,shift,$*)
+define handoff_liberty_rule
+$(HANDOFF_VIEWS)/mangrove_srch_$(1)_$(2).lib $(HANDOFF_VIEWS)/mangrove_srch_$(1)_$(2)_early.lib &: \
+    $(HANDOFF_VIEWS)/mangrove_srch_$(1)_$(2).sdc $(HANDOFF_VIEWS)/mangrove_srch_$(1)_$(2)_model.sdc \
+    $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(HANDOFF_PROJECT)/scripts/handoff_liberty.tcl \
+    $(HANDOFF_PROJECT)/scripts/handoff_liberty_arcs.tcl $(HANDOFF_PROJECT)/scripts/handoff_ports.tcl \
+    $(HANDOFF_PROJECT)/tests/cases/handoff_wrapper.v
+	$$(call handoff_liberty_recipe,$(1),$(2))
+endef
+$(foreach run,$(HANDOFF_MODEL_RUNS),\
+  $(eval $(call handoff_liberty_rule,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))))))
 
 # Read the views back
 # Every reading session runs even when another fails, and leaves its exit code beside its log.
@@ -133,13 +181,10 @@ handoff-check: | $(if $(filter handoff,$(MAKECMDGOALS)),handoff)
 	HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_CHECK_WORK=$(HANDOFF_CHECK_WORK) \
 	  tclsh $(HANDOFF_PROJECT)/scripts/handoff_check.tcl
 
-HANDOFF_BLOCK_RUNS = func_ss func_tt func_ff shift_ss shift_ff
-HANDOFF_MODEL_RUNS = func_ss func_ff shift_ss shift_ff
 handoff-check-sessions: $(HANDOFF_CHECK_WORK)/gds.rc $(HANDOFF_CHECK_WORK)/lef.rc \
   $(HANDOFF_CHECK_WORK)/netlist_pg.rc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_WORK)/netlist_$(mode).rc) \
-  $(foreach run,$(HANDOFF_BLOCK_RUNS),$(HANDOFF_CHECK_WORK)/block_$(run).rc) \
-  $(foreach run,$(HANDOFF_MODEL_RUNS),$(HANDOFF_CHECK_WORK)/model_$(run).rc $(HANDOFF_CHECK_WORK)/corner_$(run).rc) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_WORK)/sdc_$(mode)_ss.rc)
+  $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_CHECK_WORK)/block_$(run).rc $(HANDOFF_CHECK_WORK)/sdc_$(run).rc) \
+  $(foreach run,$(HANDOFF_MODEL_RUNS),$(HANDOFF_CHECK_WORK)/model_$(run).rc $(HANDOFF_CHECK_WORK)/corner_$(run).rc)
 
 # Checking session: script, log stem, then the command prefix
 handoff_check_run = echo "handoff-check: $(2)"; \
@@ -162,44 +207,46 @@ $(HANDOFF_CHECK_WORK)/netlist_pg.rc:
 	@$(call handoff_check_run,$(HANDOFF_PROJECT)/scripts/handoff_check_netlist.tcl,netlist_pg,\
 	  $(handoff_check_env) HANDOFF_NETLIST=mangrove_srch_pg.v $(handoff_check_openroad))
 
-$(HANDOFF_CHECK_WORK)/netlist_%.rc:
+$(HANDOFF_CHECK_WORK)/netlist_%.rc: | $(HANDOFF_LIBERTY_WORK)/.done
 	@$(call handoff_check_run,$(HANDOFF_PROJECT)/scripts/handoff_check_netlist.tcl,netlist_$*,\
 	  $(handoff_check_env) HANDOFF_NETLIST=mangrove_srch.v HANDOFF_MODE=$* \
 	  HANDOFF_LIBS='$(call handoff_libs,SS)' $(handoff_check_openroad))
 
 # The block at its ports, with the mode's own constraints as sign-off reads them
-$(HANDOFF_CHECK_WORK)/block_%.rc:
+$(HANDOFF_CHECK_WORK)/block_%.rc: | $(HANDOFF_LIBERTY_WORK)/.done
 	@$(call handoff_check_run,$(HANDOFF_PROJECT)/scripts/handoff_check_block.tcl,block_$*,\
 	  $(handoff_check_env) HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_RUN=$* \
 	  HANDOFF_SDC=$(HANDOFF_PROJECT)/flow/mangrove_srch.sdc \
 	  HANDOFF_LIBS='$(call handoff_libs,$(call handoff_upper,$(lastword $(subst _, ,$*))))' $(handoff_check_openroad))
 
-# The block again at SS, with the hand-off constraints instead of its own
-$(HANDOFF_CHECK_WORK)/sdc_%.rc:
+# The block again, with the hand-off constraints of the mode and corner instead of its own
+$(HANDOFF_CHECK_WORK)/sdc_%.rc: | $(HANDOFF_LIBERTY_WORK)/.done
 	@$(call handoff_check_run,$(HANDOFF_PROJECT)/scripts/handoff_check_block.tcl,sdc_$*,\
 	  $(handoff_check_env) HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_RUN=$* HANDOFF_STANDALONE=1 \
 	  HANDOFF_LIBS='$(call handoff_libs,$(call handoff_upper,$(lastword $(subst _, ,$*))))' $(handoff_check_openroad))
 
-# The model in the wrapper, with the block's constraints in numbers
+# The models in the wrapper, with the block's constraints in numbers
 $(HANDOFF_CHECK_WORK)/model_%.rc: $(HANDOFF_CHECK_WORK)/block_%.rc
 	@$(call handoff_check_run,$(HANDOFF_PROJECT)/scripts/handoff_check_model.tcl,model_$*,\
 	  $(handoff_check_env) HANDOFF_RUN=$* \
 	  HANDOFF_LIBS='$(call handoff_driver_lib,$(call handoff_upper,$(lastword $(subst _, ,$*))))' \
 	  sta -no_init -no_splash -threads 1 -exit)
 
-# The model in the wrapper again, with the hand-off SDC of its mode and corner
-$(HANDOFF_CHECK_WORK)/corner_%.rc:
+# The models in the wrapper again, with the hand-off model SDC of their mode and corner
+$(HANDOFF_CHECK_WORK)/corner_%.rc: $(HANDOFF_CHECK_WORK)/model_%.rc
 	@$(call handoff_check_run,$(HANDOFF_PROJECT)/scripts/handoff_check_model.tcl,corner_$*,\
 	  $(handoff_check_env) HANDOFF_RUN=$* HANDOFF_CORNER_SDC=1 \
 	  HANDOFF_LIBS='$(call handoff_driver_lib,$(call handoff_upper,$(lastword $(subst _, ,$*))))' \
 	  sta -no_init -no_splash -threads 1 -exit)
 
 # The check on spoiled copies of the views, which must fail on the spoiled view: the abstract
-# cut in half, the functional SDC with a sourced file, and the func SS file without the minimum
-# delays of west_data
-# Each runs its own sessions on HANDOFF_JOBS threads, so the two go one after the other.
+# cut in half, the func SS SDC with a sourced file, the func SS model SDC without the minimum delays
+# of west_data, the func SS models with hold arcs 20 ps short and the func FF model SDC with one
+# input delay 2 ps off
+# Each runs its own sessions on HANDOFF_JOBS threads, so they go one after the other.
 .NOTPARALLEL: handoff-check-failing
-handoff-check-failing: handoff-check-truncated-lef handoff-check-sdc-path handoff-check-corner-min
+handoff-check-failing: handoff-check-truncated-lef handoff-check-sdc-path handoff-check-corner-min \
+  handoff-check-model-hold handoff-check-port-delay
 
 handoff_check_spoiled = \
 	$(HANDOFF_PROJECT)/tests/cases/handoff_spoil_views.sh $(1) $(HANDOFF_VIEWS) $(HANDOFF_WORK)/$(1)/views || exit 1; \
@@ -219,4 +266,12 @@ handoff-check-sdc-path:
 
 handoff-check-corner-min:
 	@$(call handoff_check_spoiled,corner-min,corner_func_ss: 16 port delays missing)
-	@echo "handoff-check-corner-min: the check failed on the corner SDC without minimum delays, as it must"
+	@echo "handoff-check-corner-min: the check failed on the model SDC without minimum delays, as it must"
+
+handoff-check-model-hold:
+	@$(call handoff_check_spoiled,model-hold,model_func_ss: west_in hold is optimistic)
+	@echo "handoff-check-model-hold: the check failed on the models with short hold arcs, as it must"
+
+handoff-check-port-delay:
+	@$(call handoff_check_spoiled,port-delay,corner_func_ff: west_valid setup differs)
+	@echo "handoff-check-port-delay: the check failed on the model SDC with a delay 2 ps off, as it must"

@@ -4,8 +4,8 @@
 # HANDOFF_LIBS the corner's Liberty. The block is timed with the corner's hand-off SPEF and the
 # mode's own constraints, as sign-off reads them, one corner per session. Besides the slack of each
 # port group, the session writes the constraints for the model wrapper, with every port delay
-# counted from the ideal clock edge. With HANDOFF_STANDALONE=1 the mode's hand-off SDC is read
-# instead, and only the slack is written.
+# counted from the ideal clock edge. With HANDOFF_STANDALONE=1 the hand-off SDC of the mode and
+# corner is read instead, and only the slack is written.
 source [file dirname [info script]]/handoff_ports.tcl
 lassign [split $::env(HANDOFF_RUN) _] mode corner
 set work $::env(HANDOFF_CHECK_WORK)
@@ -68,13 +68,14 @@ if {$loaded > 0} {
 
 # Read the constraints
 if {$standalone} {
-  set sdc $::env(HANDOFF_VIEWS)/mangrove_srch_$mode.sdc
+  set sdc $::env(HANDOFF_VIEWS)/mangrove_srch_${mode}_$corner.sdc
   puts "handoff-check: constraints [file tail $sdc]"
   if {[catch {read_sdc $sdc} message]} {
     fail "read_sdc [file tail $sdc]: $message"
   }
 } else {
   set ::env(SIGNOFF_MODE) $mode
+  set ::env(SIGNOFF_CORNER) [string toupper $corner]
   set ::clock_tree_built 1
   read_sdc $::env(HANDOFF_SDC)
 }
@@ -95,8 +96,9 @@ if {$standalone} {
 # The block's port delays count from the clock arrival at a reference register. The wrapper has no
 # register, so each delay takes that arrival as a number, added to an input delay and taken from an
 # output delay. The late arrival goes with -max and the early one with -min, as OpenSTA reads a
-# reference pin. The derates stay out because the model's arcs already carry them, and
-# constraints on inner pins have nothing to bind to.
+# reference pin. The global derates stay for the wrapper's own cells, as a chip keeps them, and
+# the model session exempts the model itself. Constraints on inner pins and on the SRAM cells
+# have nothing to bind to.
 set temp $work/block_$run.write.sdc
 write_sdc -no_timestamp -digits 4 $temp
 set source [open $temp]
@@ -109,7 +111,8 @@ puts $target "# Wrapper constraints, $mode mode at [string toupper $corner], wri
 set arrivals {}
 set dropped {}
 foreach line [split $text "\n"] {
-  if {[string match current_design* $line] || [string match set_timing_derate* $line]} {
+  if {[string match current_design* $line]
+      || ([string match set_timing_derate* $line] && [string match *get_lib_cells* $line])} {
     continue
   }
   if {[regexp {^(set_(?:input|output)_delay) (\S+) (.*)$} $line -> command value rest]

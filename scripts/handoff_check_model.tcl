@@ -1,18 +1,20 @@
 # Timing model in the wrapper
 
 # Run with sta -no_init -exit. HANDOFF_RUN is the mode and corner (func_ss, ...), HANDOFF_LIBS the
-# corner's Liberty of the port driver. The model is linked under tests/cases/handoff_wrapper.v and
-# timed with the wrapper constraints that the block session of the same run wrote. With
-# HANDOFF_CORNER_SDC=1 it is timed with the hand-off SDC of that mode and corner instead.
+# corner's Liberty of the port driver. The late model is read for setup and the early model for
+# hold, linked under tests/cases/handoff_wrapper.v and timed with the wrapper constraints that the
+# block session of the same run wrote. With HANDOFF_CORNER_SDC=1 they are timed with the hand-off
+# model SDC of that mode and corner instead.
 source [file dirname [info script]]/handoff_ports.tcl
 lassign [split $::env(HANDOFF_RUN) _] mode corner
 set work $::env(HANDOFF_CHECK_WORK)
 set run $::env(HANDOFF_RUN)
 set model $::env(HANDOFF_VIEWS)/mangrove_srch_$run.lib
+set early_model $::env(HANDOFF_VIEWS)/mangrove_srch_${run}_early.lib
 set corner_sdc [expr {[info exists ::env(HANDOFF_CORNER_SDC)] && $::env(HANDOFF_CORNER_SDC)}]
 if {$corner_sdc} {
   set name corner_$run
-  set constraints $::env(HANDOFF_VIEWS)/mangrove_srch_$run.sdc
+  set constraints $::env(HANDOFF_VIEWS)/mangrove_srch_${run}_model.sdc
 } else {
   set name model_$run
   set constraints $work/wrapper_$run.sdc
@@ -24,9 +26,11 @@ proc fail {message} {
 }
 
 # Read the model and link the wrapper
-puts "handoff-check: model [file tail $model] in the wrapper"
-if {![file exists $model] || [file size $model] == 0} {
-  fail "[file tail $model] is missing or empty"
+puts "handoff-check: models [file tail $model] and [file tail $early_model] in the wrapper"
+foreach file [list $model $early_model] {
+  if {![file exists $file] || [file size $file] == 0} {
+    fail "[file tail $file] is missing or empty"
+  }
 }
 if {$corner_sdc && (![file exists $constraints] || [file size $constraints] == 0)} {
   fail "[file tail $constraints] is missing or empty"
@@ -37,12 +41,13 @@ if {![file exists $constraints]} {
 foreach file $::env(HANDOFF_LIBS) {
   read_liberty $file
 }
-if {[catch {read_liberty $model} message]} {
-  fail "read_liberty [file tail $model]: $message"
-}
-set cell [get_lib_cells -quiet mangrove_srch_$run/mangrove_srch]
-if {$cell eq ""} {
-  fail "[file tail $model] has no cell mangrove_srch in library mangrove_srch_$run"
+foreach {file side library} [list $model -max mangrove_srch_$run $early_model -min mangrove_srch_${run}_early] {
+  if {[catch {read_liberty $side $file} message]} {
+    fail "read_liberty $side [file tail $file]: $message"
+  }
+  if {[get_lib_cells -quiet $library/mangrove_srch] eq ""} {
+    fail "[file tail $file] has no cell mangrove_srch in library $library"
+  }
 }
 read_verilog $::env(HANDOFF_WRAPPER)
 if {[catch {link_design handoff_wrapper} message]} {
@@ -106,6 +111,15 @@ if {$corner_sdc} {
   puts "handoff-check: [file tail $constraints] read, clocks $clocks, every port delayed"
 } else {
   read_sdc $constraints
+}
+
+# Exempt the models from the derates
+# Their arcs carry the block's derates already. The wrapper's drivers keep the global ones.
+foreach library [list mangrove_srch_$run mangrove_srch_${run}_early] {
+  foreach side {-early -late} {
+    set_timing_derate $side -cell_delay 1.0 [get_lib_cells $library/mangrove_srch]
+    set_timing_derate $side -cell_check 1.0 [get_lib_cells $library/mangrove_srch]
+  }
 }
 
 # Time the ports

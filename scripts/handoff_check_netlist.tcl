@@ -99,7 +99,7 @@ if {$mode eq ""} {
 
 # Read the mode's constraints
 if {$mode ne ""} {
-  set sdc $views/mangrove_srch_$mode.sdc
+  set sdc $views/mangrove_srch_${mode}_ss.sdc
   if {![file exists $sdc] || [file size $sdc] == 0} {
     fail "[file tail $sdc] is missing or empty"
   }

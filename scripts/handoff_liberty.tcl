@@ -1,85 +1,136 @@
-# Hand-off timing model of one mode and corner
+# Hand-off timing models of one mode and corner: the block's side
 
-# Run with openroad -no_init -exit, one session per corner: with several corners loaded the model
-# of the fast corner takes the slow clock-to-output times and hides hold. HANDOFF_CONSTRAINTS is the
-# hand-off SDC of the mode, HANDOFF_LIBS the corner's Liberty, HANDOFF_OUT the model to write.
+# Run with openroad -no_init -exit, one session per corner. HANDOFF_CONSTRAINTS is the hand-off SDC
+# of the mode and corner, HANDOFF_LIBS the corner's Liberty. The session writes the structure of the
+# model and the block's timing at its ports into HANDOFF_TEMP, and scripts/handoff_liberty_arcs.tcl
+# turns them into the models.
+#
+# write_timing_model gives the pins, buses, capacitances and output tables, but its arc values
+# can't serve. It ignores set_timing_derate, measures input arcs from the port ahead of the port's
+# driving cell, so that the chip's own driver is counted twice, and keeps one clock-to-output value
+# for setup and hold alike. Every arc value is therefore taken again from the routed block with the
+# sign-off's derates.
+source [file dirname [info script]]/handoff_ports.tcl
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 suppress_message STA 1212
 
+proc fail {message} {
+  puts "handoff: FAIL: $message"
+  exit 1
+}
+
 # Read the routed block
-puts "handoff: reading $::env(HANDOFF_ODB) for the $mode model at $corner"
+puts "handoff: reading $::env(HANDOFF_ODB) for the $mode models at $corner"
 read_db $::env(HANDOFF_ODB)
 foreach file $::env(HANDOFF_LIBS) {
   read_liberty $file
 }
 read_spef $::env(HANDOFF_SPEF)
-
-# Take the clock drivers out of the constraints
-# write_timing_model adds the delay of a clock port's driving cell to every arc of that clock, and
-# the chip brings its own clock driver. The mode's hand-off SDC is read without the driving cells
-# on the clock source ports.
-set source [open $::env(HANDOFF_CONSTRAINTS)]
-set lines [split [read $source] "\n"]
-close $source
-set clock_ports {}
-foreach line $lines {
-  if {[regexp {^create_clock .*\[get_ports \{([^\}]+)\}\]} $line -> port]} {
-    lappend clock_ports $port
-  }
-}
-if {[llength $clock_ports] == 0} {
-  puts "handoff: FAIL: no clock on a port in $::env(HANDOFF_CONSTRAINTS)"
-  exit 1
-}
-set model_sdc $::env(HANDOFF_TEMP)/model_${mode}_[string tolower $corner].sdc
-set target [open $model_sdc w]
-set removed 0
-foreach line $lines {
-  if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]+)\}\]} $line -> port] && $port in $clock_ports} {
-    incr removed
-    continue
-  }
-  puts $target $line
-}
-close $target
-if {$removed != [llength $clock_ports]} {
-  puts "handoff: FAIL: $removed clock driving cells found for the clock ports $clock_ports"
-  exit 1
-}
-puts "handoff: driving cells taken off [join $clock_ports {, }]"
-read_sdc $model_sdc
+read_sdc $::env(HANDOFF_CONSTRAINTS)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Write the model
+# Write the structure of the model
 set name mangrove_srch_${mode}_[string tolower $corner]
-write_timing_model -library_name $name -cell_name mangrove_srch $::env(HANDOFF_OUT).model
+set structure $::env(HANDOFF_TEMP)/${name}_structure.lib
+write_timing_model -library_name $name -cell_name mangrove_srch $structure
 
-# Declare VDD and VSS as supply pins
-# write_timing_model gives VDD and VSS as plain inputs, which a chip netlist without supplies
-# would leave floating. They become pg_pin groups at the corner's voltage.
-set source [open $::env(HANDOFF_OUT).model]
-set text [read $source]
+# Arrival at a pin, in ps, or "" where no path arrives
+proc arrival {pin transition side} {
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq "" || $vertex eq "NULL"} {
+    return ""
+  }
+  set path [sta::vertex_worst_arrival_path_rf $vertex $transition $side]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc slack_or_none {value} {
+  return [expr {$value eq "" || $value > 1e20 ? "none" : $value}]
+}
+
+# Read the clocks and the port bounds of the constraints
+set source [open $::env(HANDOFF_CONSTRAINTS)]
+set constraints [read $source]
 close $source
-if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage]} {
-  puts "handoff: FAIL: the model gives no nominal voltage"
-  exit 1
+regsub -all {\\\n\s*} $constraints { } constraints
+set block [dict create]
+foreach clock {core_clk fabric_clk} {
+  dict set block period $clock [get_property [get_clocks $clock] period]
+  foreach side {setup hold} {
+    if {![regexp "\nset_clock_uncertainty -$side (\[0-9.\]+) $clock\n" $constraints -> value]} {
+      fail "no $side uncertainty of $clock in $::env(HANDOFF_CONSTRAINTS)"
+    }
+    dict set block uncertainty $clock $side $value
+  }
 }
-set supplies 0
-foreach {net type} {VDD power VSS ground} {
-  set pin "pin\\(\"$net\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
-  set group "pg_pin(\"$net\") {\n      voltage_name : $net;\n      pg_type : primary_$type;\n    }"
-  incr supplies [regsub $pin $text $group text]
+dict set block max_delay {}
+foreach line [split $constraints "\n"] {
+  if {[regexp {^set_max_delay .*-from \[get_ports \{([^\}]+)\}\] ([0-9.]+)$} $line -> port value]} {
+    dict set block max_delay $port $value
+  }
 }
-if {$supplies != 2} {
-  puts "handoff: FAIL: $supplies of the supply pins VDD and VSS found in the model"
-  exit 1
+
+# Take the slack and arrivals at every port
+# The slack is kept by transition at the port. Ports under case analysis and ports without a
+# constrained path get none.
+sta::worst_slack_cmd max
+set ports 0
+foreach port [get_ports *] {
+  set port_name [get_full_name $port]
+  set direction [get_property $port direction]
+  if {$port_name in {core_clk fabric_clk} || $direction ni {input output}} {
+    continue
+  }
+  incr ports
+  set constant [expr {[sta::pin_sim_logic_value [sta::get_port_pin_error port $port]] in {0 1}}]
+  dict set block direction $port_name $direction
+  foreach side {max min} {
+    dict set block constrained $port_name $side [expr {!$constant && [port_slack $port $side] ne "none"}]
+  }
+  foreach transition {rise fall} {
+    if {$direction eq "input"} {
+      foreach side {max min} {
+        dict set block slack $port_name $side $transition \
+          [slack_or_none [get_property $port slack_${side}_$transition]]
+      }
+    } else {
+      foreach side {max min} {
+        dict set block arrival $port_name $side $transition \
+          [arrival [sta::get_port_pin_error port $port] $transition $side]
+      }
+    }
+  }
 }
-regsub {\n(\s*)nom_voltage[^\n]*\n} $text "&\\1voltage_map (VDD, $voltage);\n\\1voltage_map (VSS, 0.0);\n" text
-set target [open $::env(HANDOFF_OUT).part w]
-puts -nonewline $target $text
+
+# Take the earliest and the latest clock arrival at the registers of each clock
+foreach clock {core_clk fabric_clk} {
+  foreach transition {rise fall} {
+    foreach side {min max} {
+      set extreme ""
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        set time [arrival $pin $transition $side]
+        if {$time eq ""} {
+          continue
+        }
+        if {$extreme eq "" || ($side eq "min" ? $time < $extreme : $time > $extreme)} {
+          set extreme $time
+        }
+      }
+      if {$extreme eq ""} {
+        fail "no register of $clock has a $side $transition clock arrival"
+      }
+      dict set block tree $clock $side $transition $extreme
+    }
+  }
+}
+
+# Write the block's side for the arc session
+set target [open $::env(HANDOFF_TEMP)/${name}_block.tcl w]
+puts $target [list set block $block]
 close $target
-file delete $::env(HANDOFF_OUT).model
-file rename -force $::env(HANDOFF_OUT).part $::env(HANDOFF_OUT)
-puts "handoff: [file tail $::env(HANDOFF_OUT)] written, [file size $::env(HANDOFF_OUT)] bytes"
+puts "handoff: block timing of $ports ports written for [file tail $structure]"

@@ -14,14 +14,16 @@ set port_groups {
   scan_out      {out {scan_out[*]}}
 }
 
-# Worst slack of the paths that start (in) or end (out) at a group's ports, in ps; "none" when no
-# path is constrained
-proc port_group_slack {direction patterns delay} {
-  set ports [get_ports $patterns]
-  if {$direction eq "in"} {
-    set ends [find_timing_paths -from $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+# Setup (max) or hold (min) slack of a port, in ps: the worst path that starts or ends there;
+# "none" where no path is constrained or case analysis holds the port
+proc port_slack {port side} {
+  if {[sta::pin_sim_logic_value [sta::get_port_pin_error port $port]] in {0 1}} {
+    return none
+  }
+  if {[get_property $port direction] eq "input"} {
+    set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1]
   } else {
-    set ends [find_timing_paths -to $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+    set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1]
   }
   set worst none
   foreach end $ends {
@@ -36,14 +38,24 @@ proc port_group_slack {direction patterns delay} {
   return $worst
 }
 
-# One line per group, as the summary reads it
+# One line per port, "group port setup hold", as the summary reads it, and the worst of each group
 proc write_port_slack {file} {
   set target [open $file w]
   foreach {group spec} $::port_groups {
     lassign $spec direction patterns
-    set setup [port_group_slack $direction $patterns max]
-    set hold [port_group_slack $direction $patterns min]
-    puts $target [list $group $setup $hold]
+    set worst [dict create max none min none]
+    foreach port [get_ports $patterns] {
+      set values {}
+      foreach side {max min} {
+        set slack [port_slack $port $side]
+        lappend values $slack
+        if {$slack ne "none" && ([dict get $worst $side] eq "none" || $slack < [dict get $worst $side])} {
+          dict set worst $side $slack
+        }
+      }
+      puts $target [list $group [get_full_name $port] {*}$values]
+    }
+    lassign [list [dict get $worst max] [dict get $worst min]] setup hold
     puts [format "handoff-check: %-13s setup %9s  hold %9s" $group \
       [expr {$setup eq "none" ? "none" : [format %.1f $setup]}] [expr {$hold eq "none" ? "none" : [format %.1f $hold]}]]
   }
