@@ -3,6 +3,7 @@
 SIGNOFF_CONFIG := signoff/mangrove_srch.toml
 include flow/orfs.mk
 include scripts/own_checks.mk
+include scripts/capture.mk
 include flow/handoff.mk
 
 PLACED := $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -41,13 +42,15 @@ check-floorplan: flow-check-floorplan
 # Worst setup slack of each register-file port
 rf-slack: flow-rf-slack
 
-# Layout through GDS, then every sign-off check and the project's own checks on the routed layout
+# Layout through GDS, then every sign-off check and the project's own checks on the routed layout,
+# scan capture timing among them
 signoff: FLOW_THREADS = 8
 signoff: flow-gds check-floorplan
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 || status=1; \
 	RF_STAGE=6_final $(MAKE) rf-slack || status=1; \
 	$(MAKE) own-checks DB_STAGE=6_final || status=1; \
+	$(MAKE) capture-timing || status=1; \
 	$(MAKE) ir-map tables || status=1; \
 	$(MAKE) handoff handoff-check || status=1; \
 	exit $$status
@@ -77,7 +80,7 @@ drc-draws:
 ci: bench coverage revisit mutants place early check-floorplan xcheck scan-shift vt-share
 
 clean:
-	rm -rf build/flow build/signoff build/own build/tables build/revisit
+	rm -rf build/flow build/signoff build/own build/tables build/revisit build/capture build/handoff
 
 # Static IR drop map from the last full sign-off run
 ir-map:

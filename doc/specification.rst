@@ -492,7 +492,9 @@ does and its minimum length are given in the interface description.
 
 In mode ``func``, ``test_mode`` and ``scan_en`` are 0. In mode ``shift`` both are 1, both clocks run at
 100 MHz, every clock gate is held open through its test enable and the synchronized resets are held
-inactive by ``test_mode``.
+inactive by ``test_mode``. The scan capture cycle, with ``test_mode`` at 1 and ``scan_en`` at 0, is
+a third mode of the constraints, ``capture``, which the project's own script times and sign-off does
+not (section Scan capture).
 
 In func mode ``core_rst_n`` is bounded to 888 ps from the port, with the 444 ps input budget counted
 from the mean clock arrival, and has no hold check. In scan shift it is an ordinary input of the shift
@@ -519,6 +521,117 @@ the SI hold time (up to 12 ps) and the 8 ps hold uncertainty leaves about 10 ps,
 leaves does not keep. The location stitch of run route-24 drew 6,318 hold buffers in the tree step, about
 four in five of them on scan inputs (``scripts/hold_population.tcl``). The leaf order reduced the links
 between leaves from 3,875 to 960 in run close1.
+
+Scan capture
+~~~~~~~~~~~~
+
+In the capture cycle of a scan pattern ``test_mode`` stays 1 and ``scan_en`` is 0, so every flop loads
+its functional input. The tester runs both clocks at 100 MHz, as in shift. Mode ``capture`` of the
+constraints times this cycle with the uncertainty and derates of the other modes, with maximum port
+delays of 40% of the period as in shift, and with the same crossing bounds. Sign-off does not read the
+mode. You time it with ``make capture-timing`` after a full sign-off run, because it reads that run's
+extracted parasitics and Liberty copies. It times setup at SS and hold at SS and FF, and fails on a
+negative slack, on any check_setup warning (unclocked registers, unconstrained endpoints), on a
+missing input or report section and on a result line it cannot read.
+
+``test_mode`` forces the outputs of both reset synchronizers high, as in shift, so the core domain
+sees neither ``core_rst_n`` nor its copy of ``fabric_rst_n``. The synchronizer stages are scan flops
+and still capture, but their outputs are masked. ``fabric_rst_n`` itself is not gated, because the
+fabric flops take it directly. It is an ordinary input of ``fabric_clk`` in capture, and a pattern
+can drive it either way. The fabric's status synchronizer of the core reset samples the forced level,
+so the fabric sees the core out of reset.
+
+Every clock gate takes ``scan_en`` as its test enable, so in capture all 17 gates follow their
+functional enables. These are the capture, window and lane gates and the four register-file gates of
+``srch_core``, the four finger gates of ``fngr_top`` and the six SRAM gates. The first eleven also
+have a reset term in their enable, and it is 0 while the synchronized reset is forced inactive. A
+register behind a closed gate keeps its value through the capture pulse, so the pattern generator
+must model the gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - func
+     - capture
+   * - ``core_rst_n`` to the first synchronizer stage
+     - 888 ps from the port, no hold check
+     - ordinary input with 4 ns of input delay, hold checked against a minimum delay of 0, as in
+       shift
+   * - Synchronized core reset to its loads, the gate enables among them
+     - 2,867 endpoints at SS
+     - none beyond the stage's own scan link
+   * - Core copy of the bus reset to its loads
+     - 5 endpoints at SS
+     - none beyond the stage's own scan link
+   * - Synchronized core reset into the fabric status synchronizer
+     - crossing, 888 ps
+     - constant, not timed
+   * - Functional enables of the 17 clock gates
+     - timed
+     - timed
+   * - Scan links, QN to SI
+     - timed, because the SI checks of the scan flop do not depend on SE
+     - timed
+   * - Ports
+     - budgets of Port budgets
+     - 4 ns in and out
+
+Capture therefore times a subset of the functional paths at a longer period, plus the reset pin's
+hold check. The crossings keep their 888 ps bound and their cut hold checks. ``test_mode`` acts only
+on the outputs of the two reset synchronizers and ``scan_en`` only on the scan inputs and the test
+enables. The synchronizers, the bridge registers and the four-phase handshake are the same logic as in
+func, so the reasons for the bound still hold, and the bound does not depend on the period. The
+crossing slacks are therefore those of shift. The cut hold checks are safe only while a capture cycle
+pulses one clock, so the pattern generator must not capture both domains in the same cycle.
+
+Hold is as in func. The worst hold paths are on the west input register and on scan links, which
+``test_mode`` does not reach. Against func, 13 endpoints at SS and 14 at FF change their hold slack,
+and the lowest of them keeps 76.2 ps at SS and 32.6 ps at FF. The largest loss is on ``u_bridge_core.ready``, from 90.8 to 85.9 ps at
+SS. ``test_mode`` turns one input of the AO221 in front of it from 1 to 0, and the Liberty delay from
+C to Y for that input state is 4.9 ps shorter. The reset pin's hold check, which func cuts, has
++37.1 ps at SS and +22.2 ps at FF.
+
+Run release-1.2 timed its routed layout in mode capture with both clocks at 10 ns, as part of
+``make signoff``. Read the same way in mode func, the same script gives the sign-off figures (+0.2 ps
+setup at SS, +20.5 ps hold at SS and +7.3 ps at FF).
+
+.. list-table:: Worst slack in mode capture, run release-1.2 (ps)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Endpoints
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - ``core_clk``
+     - +688.9
+     - +20.5
+     - +7.3
+   * - ``fabric_clk``
+     - +461.6
+     - +40.4
+     - +15.0
+   * - Path group ``core_clk``
+     - +5,728.4
+     - +20.5
+     - +7.3
+   * - Path group ``fabric_clk``
+     - +5,618.0
+     - +40.4
+     - +15.0
+   * - Path group of the crossing bounds
+     - +461.6
+     - no hold check
+     - no hold check
+
+The setup figures of the two clocks are crossings. Into ``core_clk`` the worst path runs from the
+fabric's ``bridge_wdata[23]`` to the core's ``access_wdata[23]``, and into ``fabric_clk`` from the
+core's ``bridge_error`` to ``ahb_hrdata[21]``. The path groups of the clocks are led by port paths
+(``west_valid`` into the west input register and ``fabric_rst_n`` into a fabric register). The worst
+hold paths run from ``west_data[5]`` (SS) and ``west_data[10]`` (FF) into the west input register
+and, in ``fabric_clk``, along scan links into ``u_status_sync`` (SS) and ``u_bridge_fabric`` (FF).
 
 Floorplan
 ---------

@@ -2,19 +2,30 @@
 
 # Select the mode
 # Sign-off reads this file once per mode with SIGNOFF_MODE set to func or shift. The implementation
-# flow reads it without and gets the functional clocks with scan_en left free.
+# flow reads it without and gets the functional clocks with scan_en left free. Mode capture is the
+# scan capture cycle, which the capture timing check reads and sign-off does not.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
 } else {
   set sdc_mode flow
 }
-if {$sdc_mode ni {func shift flow}} {
+if {$sdc_mode ni {func shift capture flow}} {
   error "mangrove_srch.sdc: unknown mode $sdc_mode"
 }
 
+# The tester runs both clocks at 100 MHz in scan shift and capture.
+# CAPTURE_TEST_PERIOD replaces the capture period only in the test that must see the check fail.
 if {$sdc_mode eq "shift"} {
   set core_period 10000
   set fabric_period 10000
+  set port_share 0.40
+} elseif {$sdc_mode eq "capture"} {
+  if {[info exists ::env(CAPTURE_TEST_PERIOD)]} {
+    set core_period $::env(CAPTURE_TEST_PERIOD)
+  } else {
+    set core_period 10000
+  }
+  set fabric_period $core_period
   set port_share 0.40
 } else {
   set core_period 888
@@ -46,6 +57,11 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 } elseif {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports {test_mode scan_en}]
+} elseif {$sdc_mode eq "capture"} {
+  # In the capture cycle test_mode still holds the synchronized resets inactive, while scan_en is
+  # low, so every flop loads its functional input and every clock gate follows its own enable.
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
 } else {
   set_case_analysis 0 [get_ports test_mode]
 }
@@ -61,7 +77,7 @@ set fabric_outside [at_mean_arrival fabric_clk]
 
 # Core clock: west samples
 set west_inputs [get_ports {west_valid west_data[*]}]
-if {$sdc_mode eq "shift"} {
+if {$sdc_mode in {shift capture}} {
   set_input_delay {*}$core_outside -max [expr {$port_share * $core_period}] $west_inputs
 } else {
   set_input_delay {*}$core_outside -max 355 $west_inputs
@@ -70,7 +86,7 @@ set_input_delay {*}$core_outside -min 0 $west_inputs
 
 # Core clock: east symbols and indicators
 set east_outputs [get_ports {east_sym_valid east_sym[*] east_ind_valid east_ind}]
-if {$sdc_mode eq "shift"} {
+if {$sdc_mode in {shift capture}} {
   set_output_delay {*}$core_outside -max [expr {$port_share * $core_period}] $east_outputs
 } else {
   set_output_delay {*}$core_outside -max 400 $east_outputs
@@ -91,10 +107,10 @@ set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 
 # The core reset is asynchronous at the port and enters a two-stage synchronizer, so its path is
 # bounded to one core period with no clock latency and its hold check is cut.
-# In scan shift test_mode holds the synchronized reset inactive, and the pin is timed as an ordinary
-# input of the 10 ns shift clock, because its 4 ns budget leaves nothing of the 888 ps bound.
-# The flow keeps the hold check, so that its repair also covers the shift mode.
-if {$sdc_mode ne "shift"} {
+# In scan shift and capture test_mode holds the synchronized reset inactive, and the pin is timed as
+# an ordinary input of the 10 ns tester clock, because its 4 ns budget leaves nothing of the 888 ps
+# bound. The flow keeps the hold check, so that its repair also covers those modes.
+if {$sdc_mode ni {shift capture}} {
   set_max_delay 888 -ignore_clock_latency -from [get_ports core_rst_n]
 }
 if {$sdc_mode eq "func"} {
@@ -104,7 +120,7 @@ if {$sdc_mode eq "func"} {
 # Fabric clock: AHB-Lite slave
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp ahb_irq}]
-if {$sdc_mode eq "shift"} {
+if {$sdc_mode in {shift capture}} {
   set_input_delay {*}$fabric_outside -max [expr {$port_share * $fabric_period}] $ahb_inputs
   set_output_delay {*}$fabric_outside -max [expr {$port_share * $fabric_period}] $ahb_outputs
 } else {
@@ -122,6 +138,9 @@ set_output_delay {*}$fabric_outside -max [expr {$port_share * $fabric_period}] [
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[7]}]
 
 # Crossings between the clocks
+# The bounds are the same in every mode, since test_mode and scan_en change neither the synchronizers
+# nor the handshake. In scan capture the cut hold checks are safe only while each capture cycle pulses
+# one clock, so the pattern generator must not capture both domains in the same cycle.
 # Every path from core_clk to fabric_clk ends in a two-stage synchronizer or on a bridge register that
 # the four-phase handshake holds stable, so it is bounded to the core period and its hold check is cut.
 set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]

@@ -1,0 +1,268 @@
+# Scan capture timing
+
+proc fail {message} {
+  puts "capture_timing: FAIL: $message"
+  exit 1
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc readable {file} {
+  if {![file readable $file]} {
+    fail "cannot read $file"
+  }
+  return $file
+}
+
+# List the sections that every run must report, by check and corner
+set required {
+  setup {SS {clock core_clk clock fabric_clk group core_clk group fabric_clk group {path delay}}}
+  hold {SS {clock core_clk clock fabric_clk group core_clk group fabric_clk}
+        FF {clock core_clk clock fabric_clk group core_clk group fabric_clk}}
+}
+
+set step [setting CAPTURE_STEP]
+if {$step ni {corner table}} {
+  fail "CAPTURE_STEP is $step, not corner or table"
+}
+
+if {$step eq "table"} {
+  set work [setting CAPTURE_WORK]
+  set table [setting CAPTURE_TABLE]
+
+  # Read the rows of both corners
+  set rows {}
+  foreach corner {SS FF} {
+    set file [readable $work/$corner/slacks.tsv]
+    set handle [open $file]
+    set number 0
+    while {[gets $handle line] >= 0} {
+      incr number
+      set fields [split $line \t]
+      if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 4]]
+          || [lindex $fields 0] ni {setup hold period} || [lindex $fields 1] ne $corner} {
+        fail "unparsed line $number of $file: $line"
+      }
+      dict set rows [lrange $fields 0 3] [lrange $fields 4 6]
+    }
+    close $handle
+  }
+
+  # Check that every section is there and met
+  set periods {}
+  foreach clock {core_clk fabric_clk} {
+    foreach corner {SS FF} {
+      set key [list period $corner clock $clock]
+      if {![dict exists $rows $key]} {
+        fail "no period of $clock at $corner in $work/$corner/slacks.tsv"
+      }
+      set period [lindex [dict get $rows $key] 0]
+      if {[dict exists $periods $clock] && [dict get $periods $clock] != $period} {
+        fail "$clock has [dict get $periods $clock] ps at SS and $period ps at FF"
+      }
+      dict set periods $clock $period
+    }
+  }
+  set lines {}
+  foreach check {setup hold} {
+    foreach {corner sections} [dict get $required $check] {
+      foreach {kind name} $sections {
+        set key [list $check $corner $kind $name]
+        if {![dict exists $rows $key]} {
+          fail "no $check section for $kind $name at $corner in $work/$corner/slacks.tsv"
+        }
+        lassign [dict get $rows $key] slack start end
+        if {$slack < 0} {
+          fail "$check at $corner on $kind $name: slack $slack ps from $start to $end"
+        }
+        lappend lines [format "%-6s %-6s %-6s %-11s %10.1f  %s -> %s" $check $corner $kind $name $slack $start $end]
+      }
+    }
+  }
+
+  # Write the table
+  set text "Scan capture timing (test_mode 1, scan_en 0), core_clk [dict get $periods core_clk] ps,\
+    fabric_clk [dict get $periods fabric_clk] ps\n\n"
+  append text [format "%-6s %-6s %-6s %-11s %10s  %s\n" Check Corner Kind Name "Slack (ps)" "Worst path"]
+  append text [join $lines \n]
+  set handle [open $table w]
+  puts $handle $text
+  close $handle
+  puts $text
+  puts "capture_timing: every section met, wrote $table"
+  exit 0
+}
+
+set corner [setting CAPTURE_CORNER]
+set checks [setting CAPTURE_CHECKS]
+set out [setting CAPTURE_OUT]
+file mkdir $out
+
+# Collect the corner's files
+# The libraries are those of sign-off, with its patched copies of the sequential cells.
+set project [file dirname [file dirname [file normalize [info script]]]]
+set constraints [readable $project/flow/mangrove_srch.sdc]
+set database [readable [setting CAPTURE_ODB]]
+set parasitics [readable [setting CAPTURE_SPEF]]
+set library_dir [setting CAPTURE_LIB_DIR]
+set patched_dir [setting CAPTURE_PATCHED_DIR]
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+  lappend libraries [readable $library_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz] \
+    [readable $library_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz] \
+    [readable $library_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz] \
+    [readable $patched_dir$library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib] \
+    [readable $library_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz]
+}
+lappend libraries [readable $library_dir/fakeram_256x64.lib] [readable $library_dir/fakeram7_64x28.lib]
+
+# Read the layout at the corner
+# The RVT cells have no LEF in this layout and serve only as the port driver, so their warning is dropped.
+puts "capture_timing: reading [llength $libraries] $corner libraries"
+suppress_message STA 1212
+suppress_message ORD 2056
+foreach library $libraries {
+  read_liberty $library
+}
+puts "capture_timing: reading $database"
+read_db $database
+puts "capture_timing: reading $parasitics"
+if {[catch {read_spef $parasitics} message]} {
+  fail "cannot read $parasitics: $message"
+}
+
+# Constrain the capture mode
+# The constraints measure the mean clock arrival on the built tree, so the parasitics go in first.
+# They are read again afterwards, because the timer keeps the nets' reduced models from that
+# measurement and would otherwise miss the port loads set later.
+set ::env(SIGNOFF_MODE) capture
+set ::clock_tree_built 1
+if {[catch {source $constraints} message]} {
+  fail "cannot apply $constraints: $message"
+}
+if {[catch {read_spef $parasitics} message]} {
+  fail "cannot read $parasitics: $message"
+}
+foreach clock [all_clocks] {
+  set_propagated_clock $clock
+}
+set_operating_conditions -analysis_type on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+if {[info exists ::env(CAPTURE_EDIT)]} {
+  puts "capture_timing: applying $::env(CAPTURE_EDIT)"
+  source [readable $::env(CAPTURE_EDIT)]
+}
+
+# Check that the parasitics cover the layout
+# A complete extraction leaves about 1% of the drivers bare (unloaded clock-tree dummies, tie
+# cells, the unread input), so more than 2% means a partial or foreign SPEF.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+  fail "cannot read the parasitic annotation report"
+}
+set nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    incr nets
+  }
+}
+puts "capture_timing: $bare drivers without parasitics, $nets signal nets"
+if {$bare > 0.02 * $nets} {
+  fail "$parasitics leaves $bare drivers without parasitics"
+}
+
+# Record the clock periods
+set rows {}
+foreach name {core_clk fabric_clk} {
+  set clock [get_clocks -quiet $name]
+  if {$clock eq ""} {
+    fail "the constraints define no clock $name"
+  }
+  set period [expr {[get_property $clock period]}]
+  puts "capture_timing: $name period $period ps"
+  lappend rows [list period $corner clock $name [format %.2f $period] - -]
+}
+
+# Check for unclocked registers and unconstrained endpoints
+set report $out/check_setup.rpt
+set clean [check_setup -verbose > $report]
+if {!$clean} {
+  set handle [open $report]
+  set problems {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(?:Warning: )?(\S.*?)\.?$} $line -> problem]} {
+      lappend problems $problem
+    }
+  }
+  close $handle
+  fail "check_setup at $corner: [join $problems { and }] (see $report)"
+}
+puts "capture_timing: check_setup at $corner is clean"
+
+# Find the worst path of each section
+# Each section is reported as text too, one path for each path group and the worst first, and the
+# first slack printed there must equal the one found.
+set paths $out/paths.rpt
+set handle [open $paths w]
+foreach check $checks {
+  if {![dict exists $required $check $corner]} {
+    fail "no $check sections are defined for $corner"
+  }
+  set side [dict get {setup max hold min} $check]
+  foreach {kind name} [dict get $required $check $corner] {
+    if {$kind eq "clock"} {
+      set filter [list -to [get_clocks $name]]
+    } elseif {[sta::is_path_group_name $name]} {
+      set filter [list -path_group [list $name]]
+    } else {
+      fail "no $check section for group $name at $corner: the timer has no such path group"
+    }
+    set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$filter]
+    if {[llength $ends] == 0} {
+      fail "no $check section for $kind $name at $corner: no path found"
+    }
+    set end [lindex $ends 0]
+    set slack [expr {[$end slack] * 1e12}]
+    set start [get_full_name [get_property $end startpoint]]
+    set finish [get_full_name [$end pin]]
+
+    sta::redirect_string_begin
+    report_checks -path_delay $side -group_path_count 1 -sort_by_slack -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 2 {*}$filter
+    set text [sta::redirect_string_end]
+    if {![regexp -line {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> printed]} {
+      fail "cannot read the slack of the $check report for $kind $name at $corner"
+    }
+    if {abs($printed - $slack) > 0.01} {
+      fail "the $check report for $kind $name at $corner prints $printed ps, the search found $slack ps"
+    }
+    puts $handle "Section: $check at $corner, $kind $name"
+    puts $handle $text
+    puts [format "capture_timing: %-5s %s %-5s %-11s %9.2f ps  %s -> %s" $check $corner $kind $name $slack $start $finish]
+    lappend rows [list $check $corner $kind $name [format %.2f $slack] $start $finish]
+  }
+}
+close $handle
+puts "capture_timing: wrote $paths"
+
+# Write the rows and judge them
+set handle [open $out/slacks.tsv w]
+foreach row $rows {
+  puts $handle [join $row \t]
+}
+close $handle
+foreach row $rows {
+  lassign $row check _ kind name slack start finish
+  if {$check ne "period" && $slack < 0} {
+    fail "$check at $corner on $kind $name: slack $slack ps from $start to $finish"
+  }
+}
+puts "capture_timing: every section met at $corner, wrote $out/slacks.tsv"
