@@ -4,6 +4,7 @@ SIGNOFF_CONFIG := signoff/mangrove_srch.toml
 include flow/orfs.mk
 include scripts/own_checks.mk
 include scripts/capture.mk
+include scripts/ir_peak.mk
 include flow/handoff.mk
 
 PLACED := $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -80,7 +81,7 @@ drc-draws:
 ci: bench coverage revisit mutants place early check-floorplan xcheck scan-shift vt-share
 
 clean:
-	rm -rf build/flow build/signoff build/own build/tables build/revisit build/capture build/handoff
+	rm -rf build/flow build/signoff build/own build/tables build/revisit build/capture build/handoff build/ir_peak
 
 # Static IR drop map from the last full sign-off run
 ir-map:

@@ -987,6 +987,189 @@ higher than this average estimate, because clock buffers and busy cells concentr
 sign-off figure in the README is the one that counts. For the top level, M9 straps of 1.6 um with bumps
 50 um apart along them would add about 3.4 mV (0.5%) of their own.
 
+Flow and sign-off figures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's final report runs a static analysis of its own and prints a drop of 7.97% on VDD and
+12.41% on VSS for the layout of run release-1.1, at 178 mW. These are not the block's drop. Only the
+sign-off figures of 0.68% and 0.55% (see Sign-off results) are measured as the IR budget defines the
+drop. Both analyses solve the same routed database with the same solver, and the difference lies in
+the assumptions below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Assumption
+     - Flow's final report
+     - Sign-off
+   * - Activity
+     - vectorless: the default toggle rate of the power analysis, propagated through the logic
+     - the workload run on the final netlist, averaged over its 13.3 us
+   * - Corner
+     - SS libraries (0.63 V, 100 C), solved at the slow corner with the fast one loaded
+     - TT libraries (0.7 V, 25 C)
+   * - Supply
+     - 0.63 V
+     - 0.7 V
+   * - Sheet resistance of M8 and M9
+     - 0.336 and 0.356 ohm, which ``flow/layer_rc.tcl`` writes into the database
+     - 0.401 ohm on both, those of the extraction rules
+   * - SRAM power
+     - Liberty alone
+     - Liberty plus 2.0 mW for each sample bank and 0.5 mW for each result bank
+   * - Source points
+     - every M9 pin over the full length of its strap
+     - the same
+   * - Total power
+     - 178.2 mW
+     - 39.5 mW
+
+``make ir-steps`` takes the flow's analysis to the sign-off's assumptions one change at a time. The
+changes are cumulative, so each row keeps the changes of the rows above it. Step 0 repeats the flow's
+figures and step 6 those of sign-off, both to 0.01 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 14 17 17
+
+   * - Step
+     - Analysis
+     - Power
+     - VDD
+     - VSS
+   * - 0
+     - the flow's final report
+     - 178.2 mW
+     - 50.24 mV, 7.97%
+     - 78.19 mV, 12.41%
+   * - 1
+     - with the resistances of the extraction rules
+     - 178.2 mW
+     - 50.69 mV, 8.05%
+     - 78.46 mV, 12.45%
+   * - 2
+     - with a supply of 0.7 V
+     - 178.2 mW
+     - 45.62 mV, 6.52%
+     - 70.61 mV, 10.09%
+   * - 3
+     - with the TT libraries
+     - 211.8 mW
+     - 51.10 mV, 7.30%
+     - 86.15 mV, 12.31%
+   * - 4
+     - with the workload's activity
+     - 30.5 mW
+     - 3.52 mV, 0.50%
+     - 3.88 mV, 0.55%
+   * - 5
+     - with the SRAM figures added to Liberty's power
+     - 39.5 mW
+     - 4.75 mV, 0.68%
+     - 3.88 mV, 0.55%
+   * - 6
+     - with the pins rebuilt as sign-off feeds them
+     - 39.5 mW
+     - 4.75 mV, 0.68%
+     - 3.88 mV, 0.55%
+
+Activity accounts for almost all of the difference. The vectorless analysis propagates its default
+rate from the register outputs as if the inputs of every gate switched independently, and through
+the XOR network of the PN jump (``u_core.u_sequencer.u_pn_jump``) the rates add up. Half of the
+67,579 cell outputs (34,782) then get more than one transition per core cycle, a rate that the
+simulation of a search gives only to the clock network (about 1,600 outputs), and one XNOR of the
+jump reaches 142 transitions a cycle. The 776 cells whose centers lie between x 93 and 110 above y
+94, around the jump's XOR network, draw 10.3 mW at SS in that analysis, and both worst points lie
+among them, VDD at (105.5, 99.1) and VSS at (95.3, 102.6). During a search the same XNOR switches
+0.0075 times a cycle, because the jump works once per sweep. The vectorless figure is therefore no
+bound either, and it can't stand in for the sustained workload.
+
+The solver turns each cell's power into a current at the supply, so 0.7 V instead of 0.63 V lowers the
+current by 10% and the percentage by 19%. The TT libraries raise the vectorless power from 178 to
+212 mW, which takes back half of that gain on VDD and nearly all of it on VSS. The flow's M8 and M9
+resistances are 16% and 11% below those of the extraction, which changes the drop by less than 1%.
+The SRAM figures add 9.0 mW and move the worst VDD point to result bank 1. Its 0.64 mW reaches the
+mesh through two via stacks, where the one VDD M8 strap over the bank crosses its two M5 straps,
+while VSS has six. VSS is unchanged. The source points don't differ. The database's pins cover each
+M9 strap in full, and a net with pins is fed over all of them whatever source pattern the solver is
+given, so the pins that sign-off rebuilds give the same figures.
+
+VSS reads worse than VDD in the flow's analysis because the jump's hot spot lies where the VSS grid
+is weakest. Nothing is missing from either grid. Every crossing of an M5 and an M8 strap of a net
+carries its via stack (678 for VDD, 706 for VSS), and every crossing of M8 and M9 its via array (361
+and 380). The difference is where the straps fall:
+
+* The M8 straps of each net repeat every 5.4 um, from VSS at y 1.31 to VDD at y 101.21. The top VSS
+  strap ends at y 99.05, 4.9 um below the core edge, where VDD's ends 2.2 um below it.
+* The halo of sample bank 3 ends at x 93.94. The VSS strap of the core at x 93.82 lies inside it and
+  stops at y 58.3, so the first full-height VSS strap east of the bank is at x 99.22, 5.3 um from the
+  halo. VDD has one at x 96.52, 2.6 um from it.
+
+A current drawn at one cell in that strip meets about twice the resistance on VSS that it meets on
+VDD (``scripts/ir_point.tcl``): 135.9 against 60.7 ohm at (95.3, 102.6) and 147.5 against 77.9 ohm
+at (94.5, 65.3). A cell in the open core at (150, 30) sees 36.7 ohm on VSS and 28.5 ohm on VDD. The
+worst VSS point of sign-off, a clock leaf buffer at (94.5, 65.3), lies in the same strip, and so does
+that of the peak below. Both stay far within the limit.
+
+Drop at peak activity
+~~~~~~~~~~~~~~~~~~~~~
+
+The block draws the most while a search runs, all four fingers are enabled and a beat arrives in
+every core cycle. The lanes then work in every cycle (see Throughput), each sample bank is read twice
+in every pass, and every finger takes a beat in every cycle, the fastest that the west port allows.
+No capture can run during a search (see Start check), so the sample banks are not written. The
+workload of the bench holds exactly this state for the whole of its search, from the rise of
+``search_busy`` at 4,600.2 ns to its fall at 10,076.5 ns, 6,167 core cycles with 6,144 lane cycles
+and a beat in each. The fabric side adds only the bus polls of that time.
+
+``make ir-peak`` runs the workload on the final netlist with zero-delay cell models, takes the
+activity of that window as SAIF, and solves both nets at TT with a supply of 0.7 V, fed at the M9 pins
+as sign-off feeds them, with the extraction's resistances. Each sample bank is given 2.0 mW and each
+result bank 0.5 mW in all. During the search the sample banks' Liberty models draw 1.14 mW each, as
+Macro power estimates, and the result banks' 0.13 mW. The target fails if an input is missing, if
+fewer than 95% of the cell pins take their activity from the simulation, if a voltage table can't be
+read, or if either net exceeds 2%. ``make ir-peak-failing`` shows each of these checks fail on a
+missing activity file, a voltage table cut off in a row and a layout whose VSS is fed at its
+westmost strap alone (27.1%).
+
+The results of run ir-peak-12a, on the routed layout of release 1.1, which release 1.2 rebuilt
+unchanged, are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Workload, run release-1.1
+     - Peak, run ir-peak-12a
+   * - Cell power
+     - 27.8 mW
+     - 38.8 mW
+   * - SRAM power
+     - 11.7 mW
+     - 9.0 mW
+   * - Total power
+     - 39.5 mW
+     - 47.8 mW
+   * - VDD drop
+     - 4.75 mV, 0.68%, at result bank 1
+     - 3.77 mV, 0.54%, at result bank 0
+   * - VSS rise
+     - 3.88 mV, 0.55%, at a clock leaf buffer at (94.5, 65.3)
+     - 4.50 mV, 0.64%, at the same buffer
+
+The cells draw 40% more in the search window than over the whole workload, and the peak stays within
+a third of the limit on both nets. If the SRAM figures are added to Liberty's power, as sign-off
+does (``make ir-peak IR_MACRO_MODE=add``), the peak draws 52.6 mW, VDD reaches 4.74 mV (0.68%) at
+result bank 0 and VSS is unchanged.
+
+The figures are estimates for three reasons. The activity comes from a run without cell delays, so
+glitches are left out, and the drop would reach 2% only at about three times the peak's current. The
+SRAM power rests on typical-only models and the figures assumed above. The search settings of the
+workload (Nc = 256, M = 4) end a sweep every 64 passes. Settings with shorter sweeps run the PN jump
+and the peak sorter more often, which this run does not measure.
+
 Macro power
 ~~~~~~~~~~~
 

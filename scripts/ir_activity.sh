@@ -1,0 +1,114 @@
+#!/usr/bin/env bash
+# Peak switching activity of the routed netlist
+
+# Usage: scripts/ir_activity.sh NETLIST OUTPUT_SAIF
+# Runs the workload of the bench on NETLIST with zero-delay cell models and writes the activity of
+# the search window, from the rise of search_busy to its fall, as SAIF. IR_WORK names the build
+# folder, IR_THREADS the build threads.
+set -euo pipefail
+
+project=$(cd "$(dirname "$0")/.." && pwd)
+netlist=${1:?usage: ir_activity.sh NETLIST OUTPUT_SAIF}
+output=${2:?usage: ir_activity.sh NETLIST OUTPUT_SAIF}
+work=$(realpath -m "${IR_WORK:-$project/build/ir_activity}")
+netlist=$(realpath -m "$netlist")
+output=$(realpath -m "$output")
+threads=${IR_THREADS:-4}
+libraries=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
+bench=(model/mgv_model_pkg.sv tb/mgv_ahb_master.sv tb/mgv_slot_source.sv tb/mangrove_srch_tb.sv)
+
+fail() {
+  echo "ir_activity: FAIL: $*"
+  exit 1
+}
+
+for file in "$netlist" "${bench[@]/#/$project/}" "$project/sim/fakeram_256x64.sv" "$project/sim/fakeram7_64x28.sv"; do
+  [[ -r $file ]] || fail "cannot read $file"
+done
+rm -rf "$work"
+mkdir -p "$work"
+start=$SECONDS
+
+# Build cell models from the TT Liberty of the three flavors
+echo "ir_activity: cell models from Liberty"
+commands=""
+for group in AO INVBUF OA SIMPLE SEQ; do
+  for flavor in LVT SLVT RVT; do
+    found=0
+    for file in "$libraries"/asap7sc7p5t_${group}_${flavor}_TT_nldm_*.lib*; do
+      [[ $file == *250407* || ! -r $file ]] && continue
+      commands+="read_liberty -ignore_miss_func $file; "
+      found=1
+    done
+    [[ $found == 1 ]] || fail "no $group $flavor TT Liberty in $libraries"
+  done
+done
+yosys -q -l "$work/yosys.log" -p "${commands} write_verilog -noattr $work/cells.v" >/dev/null \
+  || fail "Yosys stopped, see $work/yosys.log"
+
+# Write the clock gates, which read_liberty leaves out
+# The latch is open while CLK is low and passes ENA or SE, and GCLK is CLK gated by it.
+awk '/^ [A-Za-z]/ && $1 !~ /^(input|output|inout|wire|assign)$/ {print $1}' "$netlist" | sort -u >"$work/masters.txt"
+for master in $(grep '^ICG' "$work/masters.txt"); do
+  cat <<VERILOG
+module $master (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+  logic enable_latched;
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+VERILOG
+done >"$work/clock_gates.sv"
+
+# Check that every cell of the netlist has a model
+while read -r master; do
+  if ! grep -q "^module ${master}(" "$work/cells.v" && ! grep -q "^module ${master} (" "$work/clock_gates.sv" \
+    && [[ ! -r $project/sim/$master.sv ]]; then
+    echo "$master"
+  fi
+done <"$work/masters.txt" >"$work/unmodelled.txt"
+[[ -s $work/unmodelled.txt ]] && fail "no model for $(tr '\n' ' ' <"$work/unmodelled.txt")"
+echo "ir_activity: $(wc -l <"$work/masters.txt") masters, each with a model"
+
+# Compile the bench around the netlist
+# The power analysis takes a SAIF net as the pin of its instance, so every cell's ports must be
+# traced. Most cells and nets of the netlist have names that begin with an underscore, which
+# Verilator leaves out of traces by default.
+echo "ir_activity: compiling with Verilator ($threads threads)"
+verilator --cc --exe --build --timing --trace-saif --trace-underscore --timescale 1ns/1ps -j "$threads" -Wno-fatal -Wno-lint \
+  -Wno-style --top-module ir_window -Mdir "$work/obj" -o ir_bench -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+  "$project/rtl/srch_pkg.sv" "$project/rtl/fngr_pkg.sv" "${bench[@]/#/$project/}" \
+  "$netlist" "$work/cells.v" "$work/clock_gates.sv" "$project/sim/fakeram_256x64.sv" \
+  "$project/sim/fakeram7_64x28.sv" "$project/scripts/ir_window.sv" "$project/scripts/ir_saif_main.cpp" \
+  >"$work/verilator.log" 2>&1 || { tail -20 "$work/verilator.log"; fail "Verilator stopped, see $work/verilator.log"; }
+echo "ir_activity: compiled in $((SECONDS - start)) s"
+
+# Run the workload and find the search window
+# The bench runs from the project's root, as sign-off runs it.
+(cd "$project" && "$work/obj/ir_bench" +test=workload +seed=1 +period_ns=0.888) >"$work/workload.log" 2>&1 \
+  || { tail -5 "$work/workload.log"; fail "the workload stopped, see $work/workload.log"; }
+grep -h 'workload:' "$work/workload.log" | sed 's/^/ir_activity: /'
+grep -qx 'BENCH PASS' "$work/workload.log" || fail "the workload did not pass on the netlist, see $work/workload.log"
+grep -q 'ERROR' "$work/workload.log" && fail "the workload reports errors, see $work/workload.log"
+from_ns=$(awk '$1 == "IR_WINDOW" && $2 == "from_ns" {print $3}' "$work/workload.log")
+to_ns=$(awk '$1 == "IR_WINDOW" && $2 == "to_ns" {print $3}' "$work/workload.log")
+[[ -n $from_ns && -n $to_ns ]] || fail "no search window in $work/workload.log"
+echo "ir_activity: search busy from $from_ns to $to_ns ns"
+
+# Trace up to each edge of the window and take the difference
+for edge in "$from_ns" "$to_ns"; do
+  (cd "$project" && "$work/obj/ir_bench" +test=workload +seed=1 +period_ns=0.888 +ir_saif="$work/until_$edge.saif" \
+    +ir_stop_ns="$edge") >"$work/trace_$edge.log" 2>&1 || fail "the traced run to $edge ns stopped, see $work/trace_$edge.log"
+  grep -q '^IR_SAIF closed' "$work/trace_$edge.log" || fail "the traced run did not reach $edge ns"
+done
+python3 "$project/scripts/ir_saif_window.py" "$work/until_$from_ns.saif" "$work/until_$to_ns.saif" \
+  "$from_ns" "$to_ns" ir_window/bench/dut "$output" || fail "no window activity"
+echo "ir_activity: PASS in $((SECONDS - start)) s"
