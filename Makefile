@@ -5,6 +5,7 @@ include flow/orfs.mk
 include scripts/own_checks.mk
 include scripts/capture.mk
 include scripts/ir_peak.mk
+include formal/proofs.mk
 include flow/handoff.mk
 
 PLACED := $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -44,7 +45,7 @@ check-floorplan: flow-check-floorplan
 rf-slack: flow-rf-slack
 
 # Layout through GDS, then every sign-off check and the project's own checks on the routed layout,
-# scan capture timing among them
+# scan capture timing among them, and the equivalence proofs of the mutants that change no output
 signoff: FLOW_THREADS = 8
 signoff: flow-gds check-floorplan
 	status=0; \
@@ -52,6 +53,7 @@ signoff: flow-gds check-floorplan
 	RF_STAGE=6_final $(MAKE) rf-slack || status=1; \
 	$(MAKE) own-checks DB_STAGE=6_final || status=1; \
 	$(MAKE) capture-timing || status=1; \
+	$(MAKE) mutant-proofs || status=1; \
 	$(MAKE) ir-map tables || status=1; \
 	$(MAKE) handoff handoff-check || status=1; \
 	exit $$status
@@ -81,7 +83,7 @@ drc-draws:
 ci: bench coverage revisit mutants place early check-floorplan xcheck scan-shift vt-share
 
 clean:
-	rm -rf build/flow build/signoff build/own build/tables build/revisit build/capture build/handoff build/ir_peak
+	rm -rf build/flow build/signoff build/own build/tables build/revisit build/capture build/handoff build/ir_peak build/formal
 
 # Static IR drop map from the last full sign-off run
 ir-map:

@@ -342,7 +342,16 @@ package mgv_model_pkg;
   typedef struct {
     bit ind;
     longint beat;
+    longint paging_sum;
+    longint energy_sum;
   } indicator_t;
+
+  typedef struct {
+    int symbol;
+    int loop_sum;
+    int slip;
+    bit shared_beat;
+  } loop_step_t;
 
   typedef struct {
     longint position;
@@ -376,6 +385,8 @@ package mgv_model_pkg;
     int track_sum;
     int slip_total;
     int slip_plan [4];
+    bit shared_start [4];
+    loop_step_t loop_steps [$];
     longint held_data [2];
     longint held_paging [2];
     longint held_energy [2];
@@ -411,8 +422,11 @@ package mgv_model_pkg;
       filter_i = 0;
       filter_q = 0;
       track_sum = 0;
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < 4; i++) begin
         slip_plan[i] = 0;
+        shared_start[i] = 1'b0;
+      end
+      loop_steps.delete();
       for (int p = 0; p < 2; p++) begin
         held_data[p] = 0;
         held_paging[p] = 0;
@@ -548,6 +562,7 @@ package mgv_model_pkg;
         chip_in_symbol = 0;
         next_position = position + 2 + longint'(slip_plan[symbol_number % 4]);
         slip_plan[symbol_number % 4] = 0;
+        shared_start[symbol_number % 4] = (next_position >>> 1) == (position >>> 1);
       end
       else begin
         chip_in_symbol++;
@@ -557,20 +572,25 @@ package mgv_model_pkg;
 
     function void track(int symbol);
       int metric;
+      loop_step_t step;
       metric = magnitude(early_i, early_q) - magnitude(late_i, late_q);
       track_sum = saturate(track_sum + metric, -TRACK_LIMIT - 1, TRACK_LIMIT);
+      step = '{symbol: symbol, loop_sum: track_sum, slip: 0, shared_beat: shared_start[symbol % 4]};
       if (settings.track_enable) begin
         if (track_sum >= settings.track_thresh) begin
           slip_plan[(symbol + 2) % 4] = -1;
           slip_total--;
           track_sum = 0;
+          step.slip = -1;
         end
         else if (track_sum <= -settings.track_thresh) begin
           slip_plan[(symbol + 2) % 4] = 1;
           slip_total++;
           track_sum = 0;
+          step.slip = 1;
         end
       end
+      loop_steps.push_back(step);
       early_i = 0;
       early_q = 0;
       late_i = 0;
@@ -682,6 +702,20 @@ package mgv_model_pkg;
       return fingers[f].slip_total;
     endfunction
 
+    // Loop sums of a finger since it was last armed
+    function void loop_history(int f, output loop_step_t steps [$]);
+      steps = fingers[f].loop_steps;
+    endfunction
+
+    // Independent copy, which a bench can run ahead on the coming beats
+    function receiver_model copy();
+      receiver_model twin;
+      twin = new this;
+      for (int f = 0; f < 4; f++)
+        twin.fingers[f] = new fingers[f];
+      return twin;
+    endfunction
+
     local function int round_saturate(longint sum);
       longint rounded;
       rounded = sum;
@@ -746,6 +780,8 @@ package mgv_model_pkg;
         if (indicator_count >= indicator_period) begin
           decision.ind = indicator_paging >= ((longint'(indicator_threshold) * indicator_energy) >>> 8);
           decision.beat = symbol.last_beat;
+          decision.paging_sum = indicator_paging;
+          decision.energy_sum = indicator_energy;
           indicators.push_back(decision);
           indicator_count = 0;
           indicator_paging = 0;

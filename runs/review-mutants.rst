@@ -119,3 +119,175 @@ no test written for them.
      - Bit 1 of finger 2's early-tap carry stuck at 1 after an early slip
      - Open. It moves the early energy of one chip, which changes a slip only near the loop's
        threshold.
+
+Tests and proofs for the survivors of seeds 2 and 3
+---------------------------------------------------
+
+The bench now has a directed step for each of the three open survivors. Two mutants that were read as
+having no effect do change the outputs: 96 completes the old capture when a restart meets its last beat,
+and 112 shortens a core-domain access by one wait state at most clock phases. Both now have a step of
+their own. Mutants 107 and 108, 5 and 28 are proved to change no output. Survivor 26 of seed 2 stands as
+read above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Seed: mutant
+     - Run
+     - Step
+   * - 2: 0
+     - ``saturation``
+     - Four weak paths, with the quick-paging code set to the pilot's so that ``SQ`` is positive, and an
+       indicator period of one symbol. Before each of 32 symbols the stream pauses, a copy of the model
+       runs ahead to the symbol's ``SQ`` and ``SE``, and ``INDICATOR_CTRL`` gets the threshold whose
+       level ``(ind_thresh * SE) >> 8`` is the lowest above ``SQ`` for two symbols and the highest at or
+       below it for the next two, so that both kinds meet both parities. In 15 decisions ``SQ`` lies
+       within one step below the level and in 16 within one step at or above it, with steps of up to 38.
+   * - 2: 110
+     - ``finger_start``
+     - Each finger is armed from a fabric edge at a fixed lag behind the core clock while a beat comes
+       on every core cycle. Trials find the first start beat that the finger still takes (12 beats after
+       that edge), and the finger then starts on it, at chip 0 of a path placed for it, and is combined
+       alone for five symbols.
+   * - 3: 2
+     - ``latency``
+     - One early slip on a silent stream. A path half a chip early is let through for symbol 2 alone,
+       so the fingers slip early from phase 0, chip 0 of symbol 4 shares its beat with chip 63, and the
+       loop sum stays at 0, one short of a threshold of 1. Beats keep gaps of one to three cycles. The
+       slip is repeated with the threshold equal to the loop sum of symbol 2 (196).
+   * - 2: 96
+     - ``limits``
+     - A capture restart from an aligned fabric edge that takes effect as beat 4095 of the running
+       capture arrives. ``CORE_STATUS`` must show the capture busy and not done, a search start is
+       refused, and a search checks the new capture once it is full.
+   * - 2: 112
+     - ``errors``
+     - The single-access checks now hold a core register to the 5 wait states and a result word to
+       the 5 or 6 that *Mangrove-SRCH interface*, section AHB-Lite slave, gives at the nominal clocks
+       (4 to 6 and 5 to 7 before), and 144 more accesses with gaps of 4 to 9 fabric cycles repeat them
+       at shifting clock phases.
+
+The reference model gives each indicator decision its ``SQ`` and ``SE`` and keeps each finger's loop sum
+per symbol, with the slip it caused and whether chip 0 of the symbol shared a beat with chip 63. A copy
+of the receiver model can be run ahead on coming beats. Under mutant 112 the acknowledge follows the
+synchronized request, so it rises with the access instead of after it. The fabric then sees it one fabric
+cycle sooner whenever a fabric edge falls between the two, which in a sweep of 600 reads of ``ID`` ended
+452 of them after 4 wait states.
+
+All five are caught in the same draws (``mutants/mutants.csv``)::
+
+    0,all,caught,test=saturation,"rtl/fngr_weight.sv:130: bit 6 of the value after ... held_prod_q ..."
+    110,control,caught,test=finger_start,"rtl/fngr_finger.sv:97: u_core_regs.cfg_arm[1] stuck at 0 ..."
+    96,control,caught,test=limits,"rtl/srch_capture.sv:34: u_core_regs.capture_start stuck at 0 ..."
+    112,control,caught,test=errors,"rtl/bus_bridge_core.sv:65: u_bridge_core.bridge_ack stuck at 1 ..."
+    2,all,caught,test=latency,"rtl/fngr_tracking.sv:102: ... early_carry[1] stuck at 1 ..."
+
+Proofs
+~~~~~~
+
+Each mutant stands as a patch of the RTL in ``tests/cases/mutants/``. ``formal/run_proof.sh`` copies the
+RTL twice, applies the patch to the second copy and runs one SBY proof on both. The two copies start
+from all zeros, as in the sign-off's own proofs, receive the same inputs, and their outputs are asserted
+equal in every cycle, without a bound. The proof fails on a counterexample, an undecided result or a
+time-out of 30 minutes. ``make mutant-proofs`` (``formal/proofs.mk``) runs the three proofs below, and
+``make mutant-proofs-failing`` runs each of them on a mutant that does change its outputs and passes only
+if every one ends with a counterexample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 22 22 16
+
+   * - Seed: mutant
+     - Module
+     - Tool and engine
+     - Assumptions
+     - Result
+   * - 2: 107, 3: 108
+     - ``fngr_weight``, which covers every finger
+     - SBY, ``abc pdr``, traces with ``aigsmt z3``
+     - none
+     - proved, 93 s
+   * - 2: 5
+     - ``srch_pn_jump``
+     - SBY, ``smtbmc z3``, k-induction of depth 8
+     - none
+     - proved, 211 s
+   * - 2: 28
+     - ``mangrove_srch`` with the searcher and the fingers cut out
+     - SBY with ``multiclock on``, ``abc pdr``, traces with ``aigsmt z3``
+     - mode func, the two clocks, the reset minimums
+     - proved, 48 s
+
+The weighted sums of 107 and 108 load in every cycle, but without a product they load the old sum, or
+0 while a restart is pending, which the next product ignores anyway. PDR finds that invariant without help. The PN
+jump proof states its own lemmas, each proved with the outputs: both copies count the same rounds, and
+their exponent and residues agree while rounds remain and in the cycle where the state is taken.
+
+For mutant 28 the searcher and the fingers are cut out, and their outputs become free inputs shared by
+both copies. Their inputs are compared like outputs. One set of core registers answers both copies,
+which is exact, because the proof also holds both copies to the same register accesses in every cycle.
+The clocks move one edge at a time, in any order, with two or three core edges in every fabric cycle,
+which covers 0.888 ns against 2.5 ns at any phase. Both resets start asserted and, once asserted, last at
+least 10 core and 6 fabric cycles, as *Mangrove-SRCH interface*, section Minimum lengths, requires.
+The proof needs the clock ratio: with a fabric cycle allowed to hold no core edge, it ends with a
+counterexample in 22 s. It still passes with a fabric reset of a single cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Mutant that changes outputs
+     - Proof
+     - Result
+   * - ``bad_weight_late_product``, the late product of an early slip dropped
+     - ``weight``
+     - counterexample in 29 s
+   * - ``bad_pn_jump_last_round``, the last round skipped
+     - ``pn_jump``
+     - counterexample in 61 s, at the residue lemma in step 6, one cycle before the state differs
+   * - ``bad_bridge_early_response``, the response held at the start of the access
+     - ``bus``
+     - counterexample in 50 s
+   * - ``seed2_m112_ack_hold``, mutant 112
+     - ``bus``
+     - counterexample in 67 s, as the acknowledge reaches the fabric one cycle sooner and the access
+       ends a cycle early
+
+Other checks with the new steps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Before
+     - After
+   * - bench (12 runs)
+     - 16 of 16 items passed, 37 s; 459 us simulated
+     - 16 of 16 items passed, 29 s; 496 us simulated
+   * - coverage
+     - 99.457% of lines, 98.067% of branches
+     - the same
+   * - mutants, regular draw
+     - 29 of 30 and 18 of 20, survivors 31, 95 and 107
+     - the same
+   * - mutants, seed 2
+     - 26 of 30 and 16 of 20
+     - 27 of 30 and 19 of 20, survivors 5, 26, 28 and 107
+   * - mutants, seed 3
+     - 29 of 30 and 19 of 20
+     - 30 of 30 and 19 of 20, survivor 108
+
+The twelve runs together take 2 to 4 s on the shared machine, before and after alike, where the check
+allows 40 s. ``limits`` first took the restart step before its searches, which moved the captured slot
+and let mutant 16 of seed 3 survive. The step now comes last and that mutant is caught again.
+
+``make mutant-proofs`` takes 5 min 53 s and ``make mutant-proofs-failing`` 2 min 22 s. Each target fails
+as it must: ``mutant-proofs`` on mutant 112 in place of 28, and ``mutant-proofs-failing`` on mutant 28 in
+place of the bad bridge mutant. ``gatesim`` passes with the new steps on the netlists of the current
+build (24 of 24 items, 162 s).
+
+Not checked: the proofs start from zeros, not from any state that both copies share, so registers
+without a reset are covered only with the values that inputs can load into them.

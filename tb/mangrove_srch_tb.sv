@@ -52,6 +52,7 @@ module mangrove_srch_tb;
   logic fabric_clk = 1'b0;
   longint core_cycle = 0;
   longint fabric_cycle = 0;
+  realtime core_edge_time = 0.0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
@@ -229,6 +230,30 @@ module mangrove_srch_tb;
     task automatic core_wait(input int count);
       repeat (count) @(posedge core_clk);
       #(core_period_ns * 0.3ns);
+    endtask
+
+    // Stand at a fabric edge that lags the last core edge by the same time as at the first call.
+    // The lag repeats every 222 fabric cycles at the nominal clocks, and a bus access issued from
+    // such an edge with the stream started there reaches the core at the same beat each time.
+    realtime clock_lag = -1.0;
+
+    task automatic align_clocks();
+      realtime lag;
+      int edges;
+      edges = 0;
+      forever begin
+        @(posedge fabric_clk);
+        lag = $realtime - core_edge_time;
+        edges++;
+        if (clock_lag < 0.0 && lag > 0.3 * core_period_ns * 1ns && lag < 0.7 * core_period_ns * 1ns)
+          clock_lag = lag;
+        if (clock_lag >= 0.0 && lag > clock_lag - 0.0005ns && lag < clock_lag + 0.0005ns)
+          return;
+        if (edges > 2000) begin
+          fail($sformatf("no fabric edge lags the core clock by %0.3f ns", clock_lag));
+          return;
+        end
+      end
     endtask
 
     // ------------------------------------------------------------------
@@ -1486,9 +1511,67 @@ module mangrove_srch_tb;
         check_finger_status(f, 1'b1, label);
     endtask
 
+    // One early slip on a silent stream. The fingers sit on phase 0 at delay 40, and a path half a chip
+    // earlier is let through for the on-time samples of symbol 2 alone, so that the loop slips early there.
+    // Symbol 4 then begins in the beat of chip 63 of symbol 3, and silence keeps its loop sum at 0. Gaps of
+    // one to three cycles make the early tap of that shared beat wait for the next beat.
+    task automatic single_slip_source(input longint to_stream, output longint start);
+      longint first;
+      start = symbol_start_beat(40, to_stream, 64);
+      first = 2 * (start + to_stream + 2 * 64);
+      u_src.clear();
+      u_src.add_path(0, 39, SERVING, 1.5, 0.0, 0, 0.0, 0, 1, 0.3);
+      u_src.add_gate(first, first + 126);
+    endtask
+
+    task automatic single_slip_round(input longint to_stream, input int thresholds [4], input string label);
+      finger_cfg_t finger;
+      longint start;
+      single_slip_source(to_stream, start);
+      set_combiner(1'b0, 12, 2, 90);
+      for (int f = 0; f < 4; f++) begin
+        finger = finger_on_path(40, SERVING, start, to_stream, 3, 40, 1'b1, f, thresholds[f]);
+        arm_finger(f, finger);
+      end
+      combine_when_started(12, 2, 90);
+      west_go(64 * 7, 1, 3);
+      west_wait_done(64 * 7 * 4 + 200);
+      west_stop();
+      check_drained(label);
+      for (int f = 0; f < 4; f++)
+        check_finger_status(f, 1'b1, label);
+    endtask
+
+    // Check from the model that finger f slipped early once, at symbol 2 with the loop sum given (any
+    // for -1), and that symbol 4 began in a shared beat with the loop sum at 0
+    task automatic check_single_slip(input int f, input int loop_sum, input string label);
+      loop_step_t steps [$];
+      int slips;
+      bit shared;
+      rx.loop_history(f, steps);
+      slips = 0;
+      shared = 1'b0;
+      foreach (steps[i]) begin
+        if (steps[i].slip != 0)
+          slips++;
+        if (steps[i].symbol == 2 && (steps[i].slip != -1 || (loop_sum >= 0 && steps[i].loop_sum != loop_sum)))
+          fail($sformatf("%s: finger %0d symbol 2 has loop sum %0d and slip %0d, expected %0d and an early slip", label, f,
+                         steps[i].loop_sum, steps[i].slip, loop_sum));
+        if (steps[i].symbol == 4)
+          shared = steps[i].shared_beat && steps[i].loop_sum == 0;
+      end
+      if (slips != 1 || !shared)
+        fail($sformatf("%s: finger %0d slipped %0d times, symbol 4 %s", label, f, slips,
+                       shared ? "as planned" : "not in a shared beat with loop sum 0"));
+    endtask
+
     task automatic test_latency();
       finger_cfg_t finger;
       longint to_stream;
+      longint start;
+      receiver_model ahead;
+      loop_step_t steps [$];
+      int peak_sum;
       int delays [4];
       int thresholds [4];
       int early_before [4];
@@ -1562,6 +1645,34 @@ module mangrove_srch_tb;
           fail($sformatf("silent stream: the model slipped finger %0d %0d early and %0d late, expected early at every symbol",
                          f, slip_early[f] - early_before[f], slip_late[f] - late_before[f]));
       end
+
+      // One early slip with a threshold of 1, after which the loop sum rests one short of it
+      thresholds = '{1, 1, 1, 1};
+      single_slip_round(to_stream, thresholds, "single slip, loop one short after it");
+      for (int f = 0; f < 4; f++)
+        check_single_slip(f, -1, "single slip, loop one short after it");
+
+      // The same slip with the threshold at the loop sum of symbol 2, taken from a copy of the model run
+      // ahead with tracking off
+      single_slip_source(to_stream, start);
+      ahead = rx.copy();
+      finger = finger_on_path(40, SERVING, start, to_stream, 3, 40, 1'b0, 0, 0);
+      ahead.set_finger(0, finger);
+      for (longint b = beat_count; b < start + 64 * 4; b++)
+        ahead.beat(u_src.beat(b + to_stream), b & 64'hFFFF_FFFF);
+      ahead.loop_history(0, steps);
+      peak_sum = -1;
+      foreach (steps[i])
+        if (steps[i].symbol == 2)
+          peak_sum = steps[i].loop_sum;
+      if (peak_sum <= 1)
+        fail($sformatf("the path of symbol 2 gives a loop sum of only %0d", peak_sum));
+      thresholds = '{peak_sum, peak_sum, peak_sum, peak_sum};
+      single_slip_round(to_stream, thresholds, "single slip with the loop sum at the threshold");
+      for (int f = 0; f < 4; f++)
+        check_single_slip(f, peak_sum, "single slip with the loop sum at the threshold");
+      note($sformatf("one early slip at threshold 1 and one at threshold %0d, each followed by a shared beat", peak_sum));
+
       note($sformatf("%0d symbols, latency %0d..%0d cycles", sym_checked, latency_best, latency_worst));
       if (sym_checked < 50)
         fail($sformatf("latency run checked only %0d symbols", sym_checked));
@@ -2330,11 +2441,39 @@ module mangrove_srch_tb;
       end
     endtask
 
+    // Restart the running capture from an aligned fabric edge while a beat comes on every core cycle,
+    // and return the beat, counted from that edge, that the new capture takes as buffer chip 0
+    task automatic restart_capture_streaming(output int first_new);
+      logic [31:0] count;
+      int sent;
+      sent = 64;
+      align_clocks();
+      west_go(sent, 0, 0);
+      reg_write(A_CONTROL, 32'h2);
+      west_wait_done(sent + 200);
+      west_stop();
+      reg_read(A_BEAT_COUNT, count);
+      first_new = sent - int'(count);
+
+      // The new capture holds the beats from first_new on
+      beat_count = longint'(count);
+      capture_stream_start = stream_index - longint'(count);
+      capture_on = 1'b1;
+      capture_done_expected = 1'b0;
+      capture_fill = 0;
+      for (longint b = capture_stream_start; b < stream_index; b++) begin
+        capture_buf[capture_fill] = u_src.beat(b);
+        capture_fill++;
+      end
+    endtask
+
     task automatic test_limits();
       search_cfg_t cfg;
       logic [31:0] data;
       logic [31:0] count_before;
       int most_sweeps;
+      int first_new;
+      int last_old;
       u_src.clear();
       u_src.noise_sigma = 1.0;
       for (int j = 0; j < 4; j++)
@@ -2436,6 +2575,29 @@ module mangrove_srch_tb;
       for (int j = 0; j < 2; j++)
         cfg.nbr_phase[j] = neighbor_phase(((5 + 41 * j) * 64) % 32768, capture_stream_start, 10);
       run_search(cfg, "search of the second capture");
+
+      // A restart that takes effect as the last beat of the running capture arrives leaves capture done
+      // clear until the new capture has filled the buffer
+      start_capture();
+      restart_capture_streaming(first_new);
+      note($sformatf("a capture start issued from an aligned edge takes effect before beat %0d of the stream", first_new));
+      west_go(4096 - longint'(first_new) - beat_count, 0, 0);
+      west_wait_done(5000);
+      west_stop();
+      restart_capture_streaming(last_old);
+      if (last_old != first_new)
+        fail($sformatf("capture start took effect before beat %0d, %0d before", last_old, first_new));
+      note("capture restarted in the cycle of beat 4095 of the old count");
+      reg_read(A_CORE_STATUS, data);
+      if (data[1] !== 1'b1 || data[2] !== 1'b0)
+        fail($sformatf("CORE_STATUS 0x%08h after a restart at the last beat, expected capture busy and not done", data));
+      refuse_search(make_search(0, 0, 1, 1, 1), "search after a restart at the last beat");
+      west_go(4096 - beat_count, 0, 0);
+      wait_capture_done("capture restarted at the last beat");
+      west_wait_done(100);
+      for (int j = 0; j < 2; j++)
+        cfg.nbr_phase[j] = neighbor_phase(((5 + 41 * j) * 64) % 32768, capture_stream_start, 10);
+      run_search(cfg, "search of the capture restarted at the last beat");
     endtask
 
     // ------------------------------------------------------------------
@@ -2506,18 +2668,31 @@ module mangrove_srch_tb;
       check_access(A_STATUS, 1'b0, 3'd2, 32'h0, 1'b0, 1, 1, "fabric register");
       check_access(A_IRQ_ENABLE, 1'b1, 3'd2, 32'h2, 1'b0, 1, 1, "fabric register");
       check_access(A_IRQ_STATUS, 1'b0, 3'd2, 32'h0, 1'b0, 1, 1, "fabric register");
-      check_access(A_ID, 1'b0, 3'd2, 32'h0, 1'b0, 4, 6, "core register");
-      check_access(A_START_ROW, 1'b1, 3'd2, 32'h21, 1'b0, 4, 6, "core register");
-      check_access(finger_reg(3, F_TRACK), 1'b0, 3'd2, 32'h0, 1'b0, 4, 6, "core register");
-      check_access(A_RESULT + 12'h004, 1'b0, 3'd2, 32'h0, 1'b0, 5, 7, "result word");
+      check_access(A_ID, 1'b0, 3'd2, 32'h0, 1'b0, 5, 5, "core register");
+      check_access(A_START_ROW, 1'b1, 3'd2, 32'h21, 1'b0, 5, 5, "core register");
+      check_access(finger_reg(3, F_TRACK), 1'b0, 3'd2, 32'h0, 1'b0, 5, 5, "core register");
+      check_access(A_RESULT + 12'h004, 1'b0, 3'd2, 32'h0, 1'b0, 5, 6, "result word");
       check_access(A_START_ROW, 1'b1, 3'd1, 32'h77, 1'b1, 0, 0, "halfword");
       check_access(A_ID + 12'h2, 1'b0, 3'd2, 32'h0, 1'b1, 0, 0, "misaligned");
       check_access(12'hF0C, 1'b0, 3'd2, 32'h0, 1'b1, 0, 0, "unmapped fabric address");
       check_access(A_STATUS, 1'b1, 3'd2, 32'h1F, 1'b1, 0, 0, "STATUS write");
-      check_access(12'h034, 1'b0, 3'd2, 32'h0, 1'b1, 4, 6, "unmapped core address");
-      check_access(A_BEAT_COUNT, 1'b1, 3'd2, 32'h5, 1'b1, 4, 6, "read-only core register");
+      check_access(12'h034, 1'b0, 3'd2, 32'h0, 1'b1, 5, 5, "unmapped core address");
+      check_access(A_BEAT_COUNT, 1'b1, 3'd2, 32'h5, 1'b1, 5, 5, "read-only core register");
       readback_config("after single accesses", 12'hFFF, 32'h0);
       note("wait states of single accesses as specified");
+
+      // The same counts at every phase of the fabric clock against the core clock. Gaps of 4 to 9 idle
+      // cycles move the next access by a different part of a core cycle each time.
+      for (int i = 0; i < 48; i++) begin
+        u_ahb.wait_cycles(i % 6);
+        check_access(A_ID, 1'b0, 3'd2, 32'h0, 1'b0, 5, 5, "core register at a new clock phase");
+        u_ahb.wait_cycles((i * 5) % 6);
+        check_access(A_START_ROW, 1'b1, 3'd2, 32'(i + 1), 1'b0, 5, 5, "core register at a new clock phase");
+        u_ahb.wait_cycles((i * 7 + 3) % 6);
+        check_access(A_RESULT + 12'(4 * (i % 64)), 1'b0, 3'd2, 32'h0, 1'b0, 5, 6, "result word at a new clock phase");
+      end
+      readback_config("after the phase sweep", 12'hFFF, 32'h0);
+      note("core-domain wait states as specified over 144 accesses at shifting clock phases");
 
       // IDLE and BUSY answer OKAY at once and do nothing, SEQ is a transfer like NONSEQ
       u_ahb.queue_clear();
@@ -2730,11 +2905,81 @@ module mangrove_srch_tb;
     // saturation: strongest signal and long integration, soft symbol limits
     // ------------------------------------------------------------------
 
+    // Threshold whose level (thresh * SE) >> 8 is the lowest above SQ, or the highest at or below it
+    function automatic int threshold_near(input longint paging, input longint energy, input bit above);
+      longint thresh;
+      if (energy <= 0)
+        return 0;
+      thresh = (256 * (paging + 1) + energy - 1) / energy;
+      if (paging + 1 <= 0)
+        thresh = 0;
+      if (!above)
+        thresh--;
+      if (thresh < 0)
+        thresh = 0;
+      if (thresh > 4095)
+        thresh = 4095;
+      return int'(thresh);
+    endfunction
+
+    // Decide an indicator at every symbol, each within one threshold step of its sum: twice just below
+    // the level, then twice at it, so that both kinds meet both parities. A copy of the model runs ahead
+    // on the coming beats to give SQ and SE, and the threshold is written while the stream pauses.
+    task automatic indicator_at_threshold(input int decisions, input int shift, output int below, output int at,
+                                          output int step_largest);
+      receiver_model ahead;
+      indicator_t next;
+      longint level;
+      longint step;
+      int thresh;
+      int k;
+      bit above;
+      below = 0;
+      at = 0;
+      step_largest = 0;
+      for (int i = 0; i < decisions; i++) begin
+        ahead = rx.copy();
+        k = 0;
+        while (ahead.indicators.size() <= rx.indicators.size() && k < 512) begin
+          ahead.beat(u_src.beat(stream_index + longint'(k)), (beat_count + longint'(k)) & 64'hFFFF_FFFF);
+          k++;
+        end
+        if (ahead.indicators.size() <= rx.indicators.size()) begin
+          fail("the model decides no indicator within 512 beats");
+          return;
+        end
+        next = ahead.indicators[rx.indicators.size()];
+        above = (i % 4) < 2;
+        thresh = threshold_near(next.paging_sum, next.energy_sum, above);
+        set_combiner(1'b1, shift, 0, thresh);
+        west_go(next.beat - beat_count + 1, 0, 0);
+        west_wait_done(k + 200);
+        west_stop();
+
+        // Count the decisions that came within one step of the level
+        level = (longint'(thresh) * next.energy_sum) >>> 8;
+        step = (next.energy_sum + 255) / 256;
+        if (next.energy_sum > 0 && step > step_largest)
+          step_largest = int'(step);
+        if (next.energy_sum > 0 && above && next.paging_sum < level && level - next.paging_sum <= step)
+          below++;
+        if (next.energy_sum > 0 && !above && next.paging_sum >= level && next.paging_sum - level < step)
+          at++;
+      end
+    endtask
+
     task automatic test_saturation();
       search_cfg_t cfg;
       finger_cfg_t finger;
       longint to_stream;
+      longint start;
       int peak;
+      int delays [4];
+      int below;
+      int at;
+      int step_largest;
+      int symbols_before;
+      delays = '{12, 31, 58, 77};
       for (int sign = 0; sign < 2; sign++) begin
         u_src.clear();
         u_src.add_path(0, 0, 3 * 64, (sign != 0) ? -20.0 : 20.0, 0.0, 0, 0.0, 0, 1, 0.0);
@@ -2786,11 +3031,141 @@ module mangrove_srch_tb;
       check_drained("largest shift");
       if (sym_checked < 25)
         fail($sformatf("saturation checked only %0d symbols", sym_checked));
+
+      // Indicator decisions at the threshold. Weak paths keep SE, and so the threshold step, small, and the
+      // quick-paging code is the pilot's, so that SQ is positive and within the levels that a threshold reaches.
+      disable_finger(0);
+      set_combiner(1'b0, 10, 0, 0);
+      u_src.clear();
+      u_src.noise_sigma = 0.8;
+      for (int f = 0; f < 4; f++)
+        u_src.add_path(0, delays[f], SERVING, 0.35, 0.3, 13, 0.0, 0, 1, 0.4 + 0.9 * f);
+      to_stream = stream_index - beat_count;
+      start = symbol_start_beat(delays[3], to_stream, 64) - (longint'(delays[3]) >>> 1);
+      for (int f = 0; f < 4; f++) begin
+        finger = finger_on_path(delays[f], SERVING, start + (longint'(delays[f]) >>> 1), to_stream, 13, 0, 1'b0, 1, 0);
+        arm_finger(f, finger);
+      end
+      combine_when_started(10, 0, 0);
+      symbols_before = sym_checked;
+      indicator_at_threshold(32, 10, below, at, step_largest);
+      check_drained("indicator at the threshold");
+      note($sformatf("%0d decisions one step below the level and %0d at it, steps up to %0d", below, at, step_largest));
+      if (below < 12 || at < 12)
+        fail($sformatf("only %0d decisions came within a step below the level and %0d at it", below, at));
+      if (sym_checked - symbols_before < 32)
+        fail($sformatf("the indicator step checked only %0d symbols", sym_checked - symbols_before));
     endtask
 
     // ------------------------------------------------------------------
     // finger_start: place a finger on a searched path from BEAT_COUNT
     // ------------------------------------------------------------------
+
+    // Write every finger register but the control register, whose write arms the finger
+    task automatic program_finger(input int f, input finger_cfg_t cfg);
+      logic [11:0] addrs [$];
+      logic [31:0] values [$];
+      addrs.push_back(finger_reg(f, F_START));
+      values.push_back(32'(cfg.start_beat));
+      addrs.push_back(finger_reg(f, F_PN_I));
+      values.push_back(32'(cfg.pn_i));
+      addrs.push_back(finger_reg(f, F_PN_Q));
+      values.push_back(32'(cfg.pn_q));
+      addrs.push_back(finger_reg(f, F_CODE));
+      values.push_back(finger_code_word(cfg));
+      addrs.push_back(finger_reg(f, F_TRACK));
+      values.push_back(32'(cfg.track_thresh));
+      write_burst(addrs, values);
+    endtask
+
+    // Arm finger f from an aligned fabric edge while a beat comes on every core cycle, with its start
+    // beat lead beats after that edge, and tell whether it took that beat
+    task automatic start_trial(input int f, input int lead, output bit started);
+      finger_cfg_t cfg;
+      logic [31:0] word;
+      cfg = finger_on_path(0, SERVING, beat_count + longint'(lead), stream_index - beat_count, 9, 0, 1'b0, 0, 0);
+      program_finger(f, cfg);
+      align_clocks();
+      west_go(longint'(lead) + 16, 0, 0);
+      reg_write(finger_reg(f, F_CTRL), 32'h1);
+      west_wait_done(lead + 200);
+      west_stop();
+      reg_read(finger_reg(f, F_STATUS), word);
+      started = word[0];
+      reg_write(finger_reg(f, F_CTRL), 32'h0);
+    endtask
+
+    // Find the earliest start beat that finger f still takes after an aligned arm, trying the lead of
+    // the previous finger first
+    task automatic earliest_lead(input int f, inout int lead);
+      int low;
+      int high;
+      int middle;
+      bit started;
+      if (lead > 0) begin
+        start_trial(f, lead, started);
+        if (started) begin
+          start_trial(f, lead - 1, started);
+          if (!started)
+            return;
+        end
+      end
+      low = 0;
+      high = 48;
+      start_trial(f, high, started);
+      if (!started) begin
+        fail($sformatf("finger %0d armed %0d beats ahead of its start beat did not start", f, high));
+        return;
+      end
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        start_trial(f, middle, started);
+        if (started)
+          high = middle;
+        else
+          low = middle;
+      end
+      lead = high;
+    endtask
+
+    // Start finger f on the first beat that comes after its arm, on a path placed so that this beat
+    // carries chip 0 of an even symbol, and combine it alone
+    task automatic start_after_arm(input int f, input int lead);
+      finger_cfg_t cfg;
+      longint to_stream;
+      longint start;
+      int delay;
+      to_stream = stream_index - beat_count;
+      start = beat_count + longint'(lead);
+      delay = 2 * modulo(start + to_stream, 128) + (f & 1);
+      u_src.clear();
+      u_src.noise_sigma = 0.8;
+      u_src.add_path(0, delay, SERVING, 1.4, 1.2, 9, 0.0, 0, 1, 0.6 * f);
+      cfg = finger_on_path(delay, SERVING, start, to_stream, 9, 0, 1'b0, f, 0);
+      if (cfg.start_chip != 0 || cfg.start_parity != 0)
+        fail($sformatf("finger %0d starts at chip %0d of a symbol of parity %0d", f, cfg.start_chip, cfg.start_parity));
+      program_finger(f, cfg);
+
+      // Arm the model first, which is safe because no beat before the start beat can start it
+      finger_armed[f] = 1'b1;
+      finger_start_beat[f] = start;
+      finger_parity[f] = 0;
+      rx.set_finger(f, cfg);
+      note_model_outputs(1'b0);
+      slip_last[f] = rx.slip_count(f);
+      align_clocks();
+      west_go(longint'(lead) + 16, 0, 0);
+      reg_write(finger_reg(f, F_CTRL), finger_ctrl_word(cfg));
+      west_wait_done(lead + 200);
+      combine_when_started(11, 0, 0);
+      west_go(64 * 5, 0, 1);
+      west_wait_done(64 * 5 * 2 + 200);
+      west_stop();
+      check_drained($sformatf("finger %0d started on the beat after its arm", f));
+      check_finger_status(f, 1'b1, $sformatf("finger %0d started on the beat after its arm", f));
+      disable_finger(f);
+      set_combiner(1'b0, 11, 0, 0);
+    endtask
 
     task automatic test_finger_start();
       search_cfg_t cfg;
@@ -2806,6 +3181,7 @@ module mangrove_srch_tb;
       int judged;
       int first;
       int strong_count;
+      int lead;
       u_src.clear();
       u_src.noise_sigma = 1.0;
       u_src.add_path(0, 37, SERVING, 1.5, 1.5, 9, 0.0, 0, 1, 0.8);
@@ -2873,6 +3249,18 @@ module mangrove_srch_tb;
       if (judged < 15 || agree * 10 < judged * 9 || strong_count * 10 < judged * 8)
         fail($sformatf("finger on the searched path does not demodulate (%0d of %0d signs, %0d strong)", agree,
                        judged, strong_count));
+
+      // Each finger in turn takes the first beat that comes after its arm as its start beat
+      set_combiner(1'b0, 11, 0, 0);
+      disable_finger(0);
+      lead = 0;
+      for (int f = 0; f < 4; f++) begin
+        earliest_lead(f, lead);
+        note($sformatf("finger %0d takes a start beat %0d beats after the aligned edge of its arm, not %0d", f, lead,
+                       lead - 1));
+        start_after_arm(f, lead);
+      end
+      note($sformatf("%0d symbols checked from fingers started on the beat after their arm", sym_checked));
     endtask
 
     task automatic main();
@@ -2889,7 +3277,7 @@ module mangrove_srch_tb;
       case (test_name)
         "workload":     watchdog_us = 50;
         "raw":          watchdog_us = 120;
-        "latency":      watchdog_us = 50;
+        "latency":      watchdog_us = 60;
         "deskew":       watchdog_us = 20;
         "sweep_edge":   watchdog_us = 45;
         "bridge_reset": watchdog_us = 500;
@@ -2898,7 +3286,7 @@ module mangrove_srch_tb;
         "limits":       watchdog_us = 100;
         "errors":       watchdog_us = 60;
         "saturation":   watchdog_us = 60;
-        "finger_start": watchdog_us = 30;
+        "finger_start": watchdog_us = 60;
         default:        watchdog_us = 10;
       endcase
       fork
@@ -2952,6 +3340,7 @@ module mangrove_srch_tb;
     forever begin
       @(posedge core_clk);
       core_cycle++;
+      core_edge_time = $realtime;
       #(core_period_ns * 0.25ns);
       if (run != null) begin
         run.monitor_east();

@@ -1,0 +1,29 @@
+// Port outlines of the kit cells and macros
+
+module fakeram7_64x28 (
+  output [27:0] rd_out,
+  input  [5:0]  addr_in,
+  input         we_in,
+  input  [27:0] wd_in,
+  input         clk,
+  input         ce_in
+);
+endmodule
+
+module fakeram_256x64 (
+  output [63:0] rd_out,
+  input  [7:0]  addr_in,
+  input         we_in,
+  input  [63:0] wd_in,
+  input         clk,
+  input         ce_in
+);
+endmodule
+
+module ICGx1_ASAP7_75t_L (
+  output GCLK,
+  input  CLK,
+  input  ENA,
+  input  SE
+);
+endmodule
