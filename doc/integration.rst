@@ -7,7 +7,7 @@ Viterbi decoder on its east side and the AHB-Lite fabric on its north side. Its 
 pins enter from the south. You take it as the hand-off views that ``make handoff`` writes from the
 routed layout.
 
-Every coordinate and figure below comes from run release-1.1, the signed-off release layout, and its
+Every coordinate and figure below comes from run release-1.2, the signed-off release layout, and its
 hand-off views, unless the text names another run. Pin positions, clock arrivals and chain lengths
 change with every layout, so read them again from the views of the layout that you integrate.
 
@@ -95,7 +95,7 @@ Pins
 
 Each signal pin is a 0.024 x 0.084 um shape at the die edge. West and east pins are on M4, north and
 south pins on M5. Every bus is kept together, with bit 0 at its south or west end. The table gives the
-pin centers along the edge in um from the south-west corner of the die, in run release-1.1, as
+pin centers along the edge in um from the south-west corner of the die, in run release-1.2, as
 printed by ``python3 scripts/lef_pin_map.py build/handoff/views/mangrove_srch.lef``.
 
 .. list-table::
@@ -282,7 +282,7 @@ bridge.
    * - Clock
      - func
      - shift
-     - Mean arrival at the block's registers, func, run release-1.1
+     - Mean arrival at the block's registers, func, run release-1.2
    * - ``core_clk``
      - 0.888 ns (1.125 GHz)
      - 10 ns
@@ -487,7 +487,7 @@ grid, because the block's IR figure assumes that each one is fed.
      - Straps
      - Width
      - Pitch
-     - Left edge of the first and last strap, run release-1.1
+     - Left edge of the first and last strap, run release-1.2
    * - ``VDD``
      - 19
      - 1.6 um
@@ -531,7 +531,7 @@ horizontal M8 straps, with six cuts on each via level of a stack, and M8 reaches
 The IR budget is 2% of the supply on each rail, 14 mV at 0.70 V. The block is one level, so its whole
 2% is measured from its M9 pins. The drop from your bumps to those pins belongs to the chip and is not
 part of the block's budget. *Mangrove-SRCH specification*, section IR budget, estimates that 1.6 um M9
-straps fed from bumps 50 um apart along them add about 3.4 mV (0.5%). Run release-1.1 measured
+straps fed from bumps 50 um apart along them add about 3.4 mV (0.5%). Run release-1.2 measured
 4.75 mV (0.68%) on ``VDD`` and 3.88 mV (0.55%) on ``VSS`` at TT, fed at every M9 pin shape. The block
 drew 39.5 mW on the sustained workload at TT in the same run, 11.7 mW of it in the SRAMs. Both figures are
 estimates, because the SRAM models are typical only and the IR check assumes 2.0 mW for each
@@ -559,7 +559,7 @@ hold check, so pulse only one clock in a capture cycle and let your ATPG tool mo
      - Domain
      - In
      - Out
-     - Stages, release-1.1
+     - Stages, release-1.2
      - ``scan_out`` after N shifts
    * - 0 to 5
      - ``core_clk``
@@ -591,23 +591,24 @@ The lengths above are read from the chain listing of the hand-off views
 (``mangrove_srch_scan_chains.txt``). Take the order and lengths for ATPG from the listing of the
 layout that you integrate. After the clock tree, each chain keeps its flops and its last stage and is
 ordered leaf by leaf, so that the stages of one clock leaf follow each other. The routed netlist of
-run release-1.1 shifts a pattern through every stage of all eight chains in the listed order.
+run release-1.2 shifts a pattern through every stage of all eight chains in the listed order.
 
 Not checked
 -----------
 
-The following were not checked on the layout and views of run release-1.1:
+The following were not checked on the layout and views of run release-1.2:
 
-* The DRC deck ran on the 49 of the die's 242 windows that sign-off draws. The others were not
-  checked.
+* The DRC deck ran on the 49 of the die's 242 windows that sign-off draws. Twelve further draws on
+  the same layout (run release-1.1) reached 191 windows. The others were not checked.
 * No DRC or LVS ran on the hand-off GDS, and none with the SRAM layouts merged.
 * The abstract was not placed and routed in a chip, so pin access through the M1 to M8 obstructions,
   which also cover the pin shapes, was not tried.
 * The supply netlist was linked, not compared against the layout.
-* The models were read by OpenSTA alone. The TT parasitics were read in func only.
+* The models were read by OpenSTA alone, and only with the constraints' driver and load at the pins.
 * The SPEF files of the three corners hold the same extraction, so no corner variation of the
   parasitics is represented.
-* The mode SDC files were timed on the block at SS only, and the per-corner files on the models only.
-* No mode with ``test_mode`` at 1 and ``scan_en`` at 0 (scan capture) is constrained or timed.
+* Scan capture was timed at 100 MHz without hold checks between the clocks, which holds only for
+  patterns that pulse one clock per capture cycle. The switch of ``scan_en`` between shift and
+  capture was not timed as a mode.
 * The IR drop leaves out the package and the chip's own grid, and the SRAM timing, power and IR
   figures rest on typical-only models.

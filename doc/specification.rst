@@ -1133,16 +1133,16 @@ read, or if either net exceeds 2%. ``make ir-peak-failing`` shows each of these 
 missing activity file, a voltage table cut off in a row and a layout whose VSS is fed at its
 westmost strap alone (27.1%).
 
-The results of run ir-peak-12a, on the routed layout of release 1.1, which release 1.2 rebuilt
-unchanged, are below.
+The results of ``make ir-peak`` on the build of run release-1.2 are below. Run ir-peak-12a, on the
+routed layout of release 1.1, which release 1.2 rebuilt unchanged, gave the same figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Workload, run release-1.1
-     - Peak, run ir-peak-12a
+     - Workload, run release-1.2
+     - Peak, run release-1.2
    * - Cell power
      - 27.8 mW
      - 38.8 mW
@@ -1389,7 +1389,7 @@ Measured
      - 65,901 (run trial-24)
    * - Cells at ENTRIES = 24, routed
      - 
-     - 71,905 in 9,594 um2 (run route-24); 67,267 in 9,258 um2 (run release-1.1)
+     - 71,905 in 9,594 um2 (run route-24); 67,267 in 9,258 um2 (run release-1.2)
 
 RTL freeze
 ~~~~~~~~~~
@@ -1400,9 +1400,9 @@ a review or a failing test, named in its commit.
 Sign-off results
 ----------------
 
-These are the results of run release-1.1, ``make signoff`` on a clean checkout of commit 69146f4,
-which gave SIGNOFF PASS and rebuilt the layout of run release-1.0 unchanged. Timing uses extracted
-parasitics (one set of RC rules for every corner), propagated clocks and 5% derates.
+These are the results of run release-1.2, ``make signoff`` on a clean checkout of commit 0e5d5a0,
+which gave SIGNOFF PASS and rebuilt the layout of runs release-1.0 and release-1.1 unchanged. Timing
+uses extracted parasitics (one set of RC rules for every corner), propagated clocks and 5% derates.
 Figures on paths through the SRAMs rest on their typical-only models and are estimates.
 
 .. include:: signoff_timing.rst
@@ -1452,7 +1452,7 @@ Each register-file port's worst setup slack at SS, from ``make rf-slack`` on the
 
 .. figure:: ir_drop.png
 
-   Static IR drop of run release-1.1 at TT on the sustained workload, fed at the M9 pins
+   Static IR drop of run release-1.2 at TT on the sustained workload, fed at the M9 pins
    (``make ir-map``). The worst drop is 4.75 mV (0.68%) on VDD at result bank 1 and 3.88 mV (0.55%)
    on VSS at a clock leaf buffer. Both are estimates, because the SRAM power comes from typical-only
    models and the 2.0 and 0.5 mW that the requirements assume.

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one implementation run of the whole design at full size. Reviews that built no layout
-have their own records: :doc:`review-mutants` (three further draws of mutants). Setup figures are at the slow
+have their own records: :doc:`review-mutants` (three further draws of mutants, with the tests and
+proofs that followed). Setup figures are at the slow
 corner (SS, 0.63 V, 100 C) with 27 ps of uncertainty and 5% derates; after global placement they use
 placement parasitics and ideal clocks. "Flow mode" leaves ``scan_en`` free with a half-period input
 delay, as the implementation flow sees it; "func" holds it at 0, as sign-off's functional mode does.
@@ -132,3 +133,14 @@ Area is the standard-cell area without macros.
      - 67,267 placed
      - 9,258
      - :doc:`release-1.1`
+   * - release-1.2
+     - as trial-24
+     - make signoff, clean checkout of 0e5d5a0; SIGNOFF PASS; release-1.1's layout rebuilt unchanged
+     - +0.2 func SS (sign-off); capture +461.6 SS
+     - 0
+     - +7.3 func FF; +37.1 shift SS (core_rst_n); capture +7.3 FF
+     - 0 (global route)
+     - 0 router; 0 deck markers beyond a stock block in 49 of 242 windows
+     - 67,267 placed
+     - 9,258
+     - :doc:`release-1.2`
