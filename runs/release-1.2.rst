@@ -163,10 +163,18 @@ and solved both nets at TT::
     ir_result: VSS 4.50 mV, 0.643% of 0.7 V, at clkbuf_leaf_33_core_clk_regs (94.50, 65.34) ...
     ir_result: PASS, both nets within 2.0%
 
-CI
---
+CI and later commits
+--------------------
 
 ``.ci/run`` on a clean clone of 0e5d5a0 with an empty HOME gave 10 passed, 0 failed in 786 s.
+
+After the release, the cell-model preparation that the scan shift and the peak IR simulations shared
+moved into ``scripts/cell_models.sh``, and the parasitic coverage test of the capture and worst-path
+scripts into ``scripts/parasitic_coverage.tcl``. On the same layout ``make scan-shift`` (PASS in 62 s),
+``make scan-shift-cut`` (fails as it must), ``make capture-timing`` (the same table), ``make tables``
+and ``make ir-peak`` (3.77 and 4.50 mV again) gave the results above, and
+``tests/cases/report_scripts.sh --with-layout`` passed with a new case, a netlist with a cell that no
+library models.
 
 Not checked
 -----------

@@ -14,7 +14,6 @@ work=$(realpath -m "${IR_WORK:-$project/build/ir_activity}")
 netlist=$(realpath -m "$netlist")
 output=$(realpath -m "$output")
 threads=${IR_THREADS:-4}
-libraries=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
 bench=(model/mgv_model_pkg.sv tb/mgv_ahb_master.sv tb/mgv_slot_source.sv tb/mangrove_srch_tb.sv)
 
 fail() {
@@ -29,54 +28,8 @@ rm -rf "$work"
 mkdir -p "$work"
 start=$SECONDS
 
-# Build cell models from the TT Liberty of the three flavors
-echo "ir_activity: cell models from Liberty"
-commands=""
-for group in AO INVBUF OA SIMPLE SEQ; do
-  for flavor in LVT SLVT RVT; do
-    found=0
-    for file in "$libraries"/asap7sc7p5t_${group}_${flavor}_TT_nldm_*.lib*; do
-      [[ $file == *250407* || ! -r $file ]] && continue
-      commands+="read_liberty -ignore_miss_func $file; "
-      found=1
-    done
-    [[ $found == 1 ]] || fail "no $group $flavor TT Liberty in $libraries"
-  done
-done
-yosys -q -l "$work/yosys.log" -p "${commands} write_verilog -noattr $work/cells.v" >/dev/null \
-  || fail "Yosys stopped, see $work/yosys.log"
-
-# Write the clock gates, which read_liberty leaves out
-# The latch is open while CLK is low and passes ENA or SE, and GCLK is CLK gated by it.
-awk '/^ [A-Za-z]/ && $1 !~ /^(input|output|inout|wire|assign)$/ {print $1}' "$netlist" | sort -u >"$work/masters.txt"
-for master in $(grep '^ICG' "$work/masters.txt"); do
-  cat <<VERILOG
-module $master (
-  output logic GCLK,
-  input  logic ENA,
-  input  logic SE,
-  input  logic CLK
-);
-  logic enable_latched;
-  always_latch begin
-    if (!CLK)
-      enable_latched = ENA | SE;
-  end
-  assign GCLK = CLK & enable_latched;
-endmodule
-
-VERILOG
-done >"$work/clock_gates.sv"
-
-# Check that every cell of the netlist has a model
-while read -r master; do
-  if ! grep -q "^module ${master}(" "$work/cells.v" && ! grep -q "^module ${master} (" "$work/clock_gates.sv" \
-    && [[ ! -r $project/sim/$master.sv ]]; then
-    echo "$master"
-  fi
-done <"$work/masters.txt" >"$work/unmodelled.txt"
-[[ -s $work/unmodelled.txt ]] && fail "no model for $(tr '\n' ' ' <"$work/unmodelled.txt")"
-echo "ir_activity: $(wc -l <"$work/masters.txt") masters, each with a model"
+# Build cell models from the TT Liberty
+"$project/scripts/cell_models.sh" "$netlist" TT "$work" || fail "no cell models"
 
 # Compile the bench around the netlist
 # The power analysis takes a SAIF net as the pin of its instance, so every cell's ports must be

@@ -11,7 +11,6 @@ database=${1:?usage: scan_shift.sh DATABASE [CHAIN_LISTING]}
 listing=${2:-$(dirname "$database")/scan_chains.txt}
 work=${SCAN_WORK:-$project/build/own/scan_shift}
 threads=${SCAN_THREADS:-4}
-libraries=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
 
 fail() {
   echo "scan_shift: FAIL: $*"
@@ -33,54 +32,8 @@ SCAN_ODB=$database SCAN_LIST=$listing SCAN_OUT=$work SCAN_EDIT=${SCAN_EDIT:-} \
 grep '^scan_shift' "$work/openroad.log"
 [[ -s $work/netlist.v && -s $work/scan_chains.svh ]] || fail "OpenROAD wrote no netlist"
 
-# Build cell models from the SS Liberty of the three flavors
-echo "scan_shift: cell models from Liberty"
-commands=""
-for group in AO INVBUF OA SIMPLE SEQ; do
-  for flavor in LVT SLVT RVT; do
-    for file in "$libraries"/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib*; do
-      [[ $file == *250407* ]] && continue
-      [[ -r $file ]] || fail "no $group $flavor SS Liberty in $libraries"
-      commands+="read_liberty -ignore_miss_func $file; "
-    done
-  done
-done
-yosys -q -l "$work/yosys.log" -p "${commands} write_verilog -noattr $work/cells.v" >/dev/null \
-  || fail "Yosys stopped, see $work/yosys.log"
-
-# Write the clock gates, which read_liberty leaves out
-# The latch is open while CLK is low and passes ENA or SE, and GCLK is CLK gated by it.
-awk '/^ [A-Za-z]/ && $1 !~ /^(input|output|inout|wire|assign)$/ {print $1}' "$work/netlist.v" | sort -u >"$work/masters.txt"
-for master in $(grep '^ICG' "$work/masters.txt"); do
-  cat <<VERILOG
-module $master (
-  output logic GCLK,
-  input  logic ENA,
-  input  logic SE,
-  input  logic CLK
-);
-  logic enable_latched;
-  always_latch begin
-    if (!CLK)
-      enable_latched = ENA | SE;
-  end
-  assign GCLK = CLK & enable_latched;
-endmodule
-
-VERILOG
-done >"$work/clock_gates.sv"
-
-# Check that every cell of the netlist has a model
-# The SRAM macros take the project's own models from sim/.
-while read -r master; do
-  if ! grep -q "^module ${master}(" "$work/cells.v" && ! grep -q "^module ${master} (" "$work/clock_gates.sv" \
-    && [[ ! -r $project/sim/$master.sv ]]; then
-    echo "$master"
-  fi
-done <"$work/masters.txt" >"$work/unmodelled.txt"
-if [[ -s $work/unmodelled.txt ]]; then
-  fail "no model for $(tr '\n' ' ' <"$work/unmodelled.txt")"
-fi
+# Build cell models from the SS Liberty
+"$project/scripts/cell_models.sh" "$work/netlist.v" SS "$work" || fail "no cell models"
 
 # Compile with Verilator
 echo "scan_shift: compiling with Verilator ($threads threads)"

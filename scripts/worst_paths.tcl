@@ -117,24 +117,8 @@ foreach clock [all_clocks] {
 set_operating_conditions -analysis_type on_chip_variation
 
 # Check that the parasitics cover the layout
-# A complete extraction leaves about 1% of the drivers bare (unloaded clock-tree dummies, tie
-# cells, the unread input), so more than 2% means a partial or foreign SPEF.
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
-  fail "cannot read the parasitic annotation report"
-}
-set nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    incr nets
-  }
-}
-puts "worst_paths: $bare drivers without parasitics, $nets signal nets"
-if {$bare > 0.02 * $nets} {
-  fail "$parasitics leaves $bare drivers without parasitics"
-}
+source [file dirname [info script]]/parasitic_coverage.tcl
+check_parasitic_coverage worst_paths $parasitics
 
 # Find the worst path to each endpoint
 set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count $count -endpoint_path_count 1]

@@ -49,6 +49,10 @@ expect drc_windows_no_figure fail "FAIL: .*the drc check has no drc_violations f
 expect drc_windows_long_shapes fail "FAIL: .*its place is not clear" $windows "$work/drc_windows/long_shapes"
 expect drc_windows_failed fail "FAIL: the drc check did not pass in failed" $windows "$work/drc_windows/good" "$work/drc_windows/failed"
 
+models="$project/scripts/cell_models.sh"
+expect cell_models_unknown fail "FAIL: no model for BUFx99_ASAP7_75t_L" $models "$cases/cell_models/unknown_master.v" TT \
+  "$work/cell_models_unknown"
+
 expect ci_one_failing fail "ci: 3 passed, 1 failed" env CI_MAKEFILE="$cases/ci_one_failing.mk" "$project/.ci/run"
 
 if [[ ${1:-} == --with-layout ]]; then
