@@ -385,7 +385,8 @@ Every minimum delay is 0. Outside the west, east and AHB budgets the delay is 50
 func, and in shift it is 40% of the 10 ns period for every port. In func, ``core_rst_n`` is also
 bounded to 888 ps from the port to the synchronizer, without clock latency, and its hold check is cut.
 In shift it is timed as an ordinary input with hold. ``test_mode`` and ``scan_en`` are held by case
-analysis and have no timed path. Every output comes from a flop.
+analysis and have no timed path. Every output comes from a flop. Mode ``capture`` of the block's SDC,
+for the scan capture cycle, uses the delays of shift; it has no hand-off files of its own.
 
 The netlist SDC files count each port delay from the clock pin of a reference register, the
 register nearest the mean clock arrival at that corner. Sign-off chooses it in the same way at each
