@@ -166,7 +166,8 @@ and solved both nets at TT::
 CI and later commits
 --------------------
 
-``.ci/run`` on a clean clone of 0e5d5a0 with an empty HOME gave 10 passed, 0 failed in 786 s.
+``.ci/run`` on a clean clone of 0e5d5a0 with an empty HOME gave 10 passed, 0 failed in 786 s, and
+again on e3ca94f, after the change below, in 726 s.
 
 After the release, the cell-model preparation that the scan shift and the peak IR simulations shared
 moved into ``scripts/cell_models.sh``, and the parasitic coverage test of the capture and worst-path
