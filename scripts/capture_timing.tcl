@@ -104,56 +104,13 @@ set out [setting CAPTURE_OUT]
 file mkdir $out
 
 # Collect the corner's files
-# The libraries are those of sign-off, with its patched copies of the sequential cells.
-set project [file dirname [file dirname [file normalize [info script]]]]
-set constraints [readable $project/flow/mangrove_srch.sdc]
 set database [readable [setting CAPTURE_ODB]]
 set parasitics [readable [setting CAPTURE_SPEF]]
-set library_dir [setting CAPTURE_LIB_DIR]
-set patched_dir [setting CAPTURE_PATCHED_DIR]
-set libraries {}
-foreach vt {RVT LVT SLVT} {
-  lappend libraries [readable $library_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz] \
-    [readable $library_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz] \
-    [readable $library_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz] \
-    [readable $patched_dir$library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib] \
-    [readable $library_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz]
-}
-lappend libraries [readable $library_dir/fakeram_256x64.lib] [readable $library_dir/fakeram7_64x28.lib]
+source [file dirname [info script]]/timing_session.tcl
+set libraries [timing_libraries $corner [setting CAPTURE_LIB_DIR] [setting CAPTURE_PATCHED_DIR]]
 
-# Read the layout at the corner
-# The RVT cells have no LEF in this layout and serve only as the port driver, so their warning is dropped.
-puts "capture_timing: reading [llength $libraries] $corner libraries"
-suppress_message STA 1212
-suppress_message ORD 2056
-foreach library $libraries {
-  read_liberty $library
-}
-puts "capture_timing: reading $database"
-read_db $database
-puts "capture_timing: reading $parasitics"
-if {[catch {read_spef $parasitics} message]} {
-  fail "cannot read $parasitics: $message"
-}
-
-# Constrain the capture mode
-# The constraints measure the mean clock arrival on the built tree, so the parasitics go in first.
-# They are read again afterwards, because the timer keeps the nets' reduced models from that
-# measurement and would otherwise miss the port loads set later.
-set ::env(SIGNOFF_MODE) capture
-set ::clock_tree_built 1
-if {[catch {source $constraints} message]} {
-  fail "cannot apply $constraints: $message"
-}
-if {[catch {read_spef $parasitics} message]} {
-  fail "cannot read $parasitics: $message"
-}
-foreach clock [all_clocks] {
-  set_propagated_clock $clock
-}
-set_operating_conditions -analysis_type on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
+# Read the layout and constrain the capture mode
+open_timing_session capture_timing capture $corner $database $parasitics $libraries
 if {[info exists ::env(CAPTURE_EDIT)]} {
   puts "capture_timing: applying $::env(CAPTURE_EDIT)"
   source [readable $::env(CAPTURE_EDIT)]
@@ -176,20 +133,7 @@ foreach name {core_clk fabric_clk} {
 }
 
 # Check for unclocked registers and unconstrained endpoints
-set report $out/check_setup.rpt
-set clean [check_setup -verbose > $report]
-if {!$clean} {
-  set handle [open $report]
-  set problems {}
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^(?:Warning: )?(\S.*?)\.?$} $line -> problem]} {
-      lappend problems $problem
-    }
-  }
-  close $handle
-  fail "check_setup at $corner: [join $problems { and }] (see $report)"
-}
-puts "capture_timing: check_setup at $corner is clean"
+check_timing_setup capture_timing $corner $out/check_setup.rpt
 
 # Find the worst path of each section
 # Each section is reported as text too, one path for each path group and the worst first, and the
