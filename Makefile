@@ -4,6 +4,8 @@ SIGNOFF_CONFIG := signoff/mangrove_srch.toml
 include flow/orfs.mk
 include scripts/own_checks.mk
 include scripts/capture.mk
+include scripts/slack_policy.mk
+include scripts/power_split.mk
 include scripts/ir_peak.mk
 include formal/proofs.mk
 include flow/handoff.mk

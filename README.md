@@ -117,6 +117,9 @@ to outlive it.
 | `make vt-share` | SLVT share of the standard cells, at most 35% |
 | `make own-checks-failing` | Each of the three checks above on a bad input, which must fail |
 | `make capture-timing` | After `make signoff`: scan capture at 100 MHz, setup at SS and hold at SS and FF, on the routed layout with the sign-off's parasitics |
+| `make endpoint-tables` | After `make signoff`: the worst slack of every timing endpoint in modes func, shift and capture, setup at SS and hold at SS and FF, one table per mode and corner in `build/endpoints/base` (`ENDPOINT_ODB` and `ENDPOINT_WORK` for another layout), three sessions at once |
+| `make slack-policy` | Holds every endpoint of the tables in `SLACK_NEW` (default `build/endpoints/leakage`) to the smaller of its slack in `SLACK_BASE` (default `build/endpoints/base`) and 10 ps, and fails on a missing endpoint or table |
+| `make power-split` | After `make signoff`: leakage at TT, SS and FF and the workload power at TT of the routed layout by threshold flavor and unit, in `build/power`. Fails when more than 0.1% of the pins lack annotated activity, or when the TT totals of the release layout differ from sign-off's by more than 0.005 mW |
 | `make ir-peak` | Static IR drop of both nets at peak activity (search, four fingers, a beat every cycle) from a netlist simulation, at TT and fed at the M9 pins; fails above 2% |
 | `make ir-steps` | The flow's IR analysis taken to sign-off's assumptions one step at a time |
 | `make mutant-proofs` | SBY proofs that mutants 107/108, 5 and 28 of the review draws change no output |
@@ -129,8 +132,13 @@ to outlive it.
 inputs. Each of these runs its check on bad inputs, each of which must fail: `make
 handoff-check-failing` (a truncated LEF, a constraint file that sources a machine path, a model SDC
 without the minimum delays of `west_data`, models with hold arcs 20 ps short and a model SDC with one
-delay 2 ps off), `make capture-timing-failing`, `make ir-peak-failing` and `make
-mutant-proofs-failing`.
+delay 2 ps off), `make capture-timing-failing`, `make endpoint-tables-failing` (a missing database, a SPEF cut
+off inside its first net, a SPEF of one net and the fabric clock cut), `make slack-policy-failing`
+(an endpoint below the floor, one below a base slack under 10 ps, a missing endpoint, a new endpoint
+below the floor, an unreadable line, a missing and an empty table, and the release tables with one
+slack 0.001 ps lower), `make ir-peak-failing`, `make power-split-failing` (an
+empty and a truncated activity file, an unreadable row and an internal power 0.1 mW off sign-off's)
+and `make mutant-proofs-failing`.
 
 ## Layout of the repository
 
