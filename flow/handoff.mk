@@ -26,21 +26,24 @@ HANDOFF_MACRO_LEFS = $(HANDOFF_PLATFORM)/lef/fakeram_256x64.lef $(HANDOFF_PLATFO
 HANDOFF_MACRO_LIBS = $(HANDOFF_LIB_DIR)/fakeram_256x64.lib $(HANDOFF_LIB_DIR)/fakeram7_64x28.lib
 
 # Liberty by corner
-# LVT and SLVT cells as in flow/config.mk, the RVT buffer that drives the ports in the constraints,
+# The cells' flavors (LVT and SLVT as in flow/config.mk, RVT too after the leakage recovery), the
+# RVT buffer that drives the ports in the constraints,
 # and the SRAM macros, which have a typical view only. The sequential cells come from a run-time
 # copy without the condition on the clock gate's clock arc: with it, OpenSTA passes no edge through
 # a gate whose test enable is held at 1, which leaves every gated register untimed in shift. The
 # sign-off times them, so the views must too.
 HANDOFF_LIBERTY_WORK = $(HANDOFF_WORK)/liberty
 handoff_seq_lib = $(HANDOFF_LIBERTY_WORK)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
-handoff_cell_libs = $(foreach vt,LVT SLVT,\
+HANDOFF_VTS ?= LVT SLVT
+handoff_cell_libs = $(foreach vt,$(HANDOFF_VTS),\
   $(HANDOFF_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(HANDOFF_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(HANDOFF_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(call handoff_seq_lib,$(vt),$(1)) \
   $(HANDOFF_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 handoff_driver_lib = $(HANDOFF_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
-handoff_libs = $(call handoff_cell_libs,$(1)) $(call handoff_driver_lib,$(1)) $(HANDOFF_MACRO_LIBS)
+handoff_libs = $(call handoff_cell_libs,$(1)) $(if $(filter RVT,$(HANDOFF_VTS)),,$(call handoff_driver_lib,$(1))) \
+  $(HANDOFF_MACRO_LIBS)
 handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 HANDOFF_LIBERTY = $(foreach run,$(HANDOFF_MODEL_RUNS),\
@@ -125,7 +128,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SPEF_CORNERS),\
 $(HANDOFF_LIBERTY_WORK)/.done:
 	@mkdir -p $(@D)
 	@echo "handoff: copying the sequential Liberty without the clock gate's arc condition"
-	@for corner in SS TT FF; do for vt in LVT SLVT; do \
+	@for corner in SS TT FF; do for vt in $(HANDOFF_VTS); do \
 	  source=$(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_$${vt}_$${corner}_nldm_220123.lib; \
 	  target=$(HANDOFF_LIBERTY_WORK)/asap7sc7p5t_SEQ_$${vt}_$${corner}_nldm_220123.lib; \
 	  sed 's/^\( *\)when : "(ENA) + (!ENA \* SE)";/\1/' $$source >$$target.part || exit 1; \

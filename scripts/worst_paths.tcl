@@ -77,16 +77,16 @@ proc point_name {pin} {
   return [get_full_name [$pin instance]]
 }
 
-# Read the slow libraries of the flow settings
-# LVT and SLVT as ASAP7_USE_VT, the RVT buffers for the port driver, and the SRAM macros.
+# Read the slow libraries
+# All three flavors, since the leakage recovery swaps cells to RVT, and the SRAM macros.
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libraries {}
-foreach vt {L SL} {
+foreach vt {R L SL} {
   lappend libraries asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
     asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib \
     asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
 }
-lappend libraries asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz fakeram_256x64.lib fakeram7_64x28.lib
+lappend libraries fakeram_256x64.lib fakeram7_64x28.lib
 puts "worst_paths: reading [llength $libraries] SS libraries"
 suppress_message STA 1212
 foreach library $libraries {
