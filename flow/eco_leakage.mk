@@ -12,7 +12,7 @@ ECO_WORK ?= $(ECO_PROJECT)/build/eco/$(ECO_VARIANT)
 ECO_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_RVT_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
 ECO_THREADS ?= 4
-ECO_FLOPS ?= 1
+ECO_FLOPS ?= 0
 
 # The variant reads the RVT cells' LEF, Liberty and GDS beside the LVT and SLVT ones.
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ASAP7_USE_VT='LVT SLVT RVT'

@@ -324,8 +324,11 @@ close $handle
 
 # Collect the candidates
 # The clock network (tree buffers, clock gates, the macros' clock path), the reset port cell and
-# the reset delay cells keep their flavor, as do flops when ECO_FLOPS is 0.
-set with_flops [setting ECO_FLOPS 1]
+# the reset delay cells keep their flavor, as do flops unless ECO_FLOPS is 1. A flop of another
+# flavor loads its clock net differently, which moves the registers' clock arrival and with it the
+# mean arrival that the port budgets count from: with flops swapped, core_rst_n went from +0.16 to
+# -1.40 ps at func SS because the constraints took another reference register.
+set with_flops [setting ECO_FLOPS 0]
 set candidates {}
 set kept_count [dict create clock 0 reset 0 flop 0 other 0]
 set block [ord::get_db_block]
@@ -432,6 +435,7 @@ proc try_group {group} {
   }
   if {[llength $group] == 1} {
     incr ::rejected
+    set ::outcome($name) "undone $to"
     return 0
   }
   set half [expr {[llength $group] / 2}]
@@ -467,6 +471,7 @@ while {$position < $total} {
     }
     if {[instance_slack $name] - 3.0 * $cost - 3.0 < $floor} {
       incr passed_over
+      set outcome($name) "passed over $to"
       continue
     }
     lappend group $candidate
@@ -535,5 +540,15 @@ foreach name $order {
     lappend accepted [list $name $base_master($name) $current($name)]
   }
 }
+set handle [open $report_dir/outcomes.tsv w]
+puts $handle "instance\tbase_master\tfinal_master\tlast_outcome"
+foreach name [lsort [array names current]] {
+  set last [expr {[info exists outcome($name)] ? $outcome($name) : "swapped"}]
+  if {$current($name) ne $base_master($name) && [string match "undone *" $last]} {
+    set last "swapped, then $last"
+  }
+  puts $handle [join [list $name $base_master($name) $current($name) $last] \t]
+}
+close $handle
 write_swaps $swap_list $accepted "Threshold swaps of the leakage recovery, in the order taken ($mode mode)"
 puts "eco_leakage: wrote [llength $accepted] swaps to $swap_list"
