@@ -14,3 +14,18 @@ mangrove_srch,setup_slack_ns,0.000158
 mangrove_srch,synth_cells,65895
 mangrove_srch,timed_endpoints,33129
 mangrove_srch,wire_length_um,304429
+mangrove_srch_leakage,bench_chip_hypotheses_per_cycle,64
+mangrove_srch_leakage,bench_symbol_latency_cycles,8
+mangrove_srch_leakage,cell_area_um2,9257.75
+mangrove_srch_leakage,core_area_um2,21386.7
+mangrove_srch_leakage,die_area_um2,22062.6
+mangrove_srch_leakage,excepted_endpoints,384
+mangrove_srch_leakage,exceptions,8
+mangrove_srch_leakage,hold_slack_ns,0.010718
+mangrove_srch_leakage,max_delays_ns,0.888
+mangrove_srch_leakage,period_ns,0.888
+mangrove_srch_leakage,power_mw,38.7749
+mangrove_srch_leakage,setup_slack_ns,0.000158
+mangrove_srch_leakage,synth_cells,65895
+mangrove_srch_leakage,timed_endpoints,33129
+mangrove_srch_leakage,wire_length_um,304429
