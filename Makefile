@@ -10,6 +10,7 @@ include scripts/ir_peak.mk
 include formal/proofs.mk
 include flow/handoff.mk
 include flow/eco_leakage.mk
+include scripts/vt_left.mk
 
 PLACED := $(FLOW_RESULTS)/3_3_place_gp.odb
 RUN_NAME ?= signoff
