@@ -82,7 +82,7 @@ eco-signoff: eco-leakage
 	exit $$status
 
 # Slack policy against the base layout, power split of both layouts, scan shift, SLVT share, capture
-# timing, register-file port slack, the IR drop map, timing tables and the hand-off views with their
+# timing, register-file port slack, the cells left at LVT and SLVT, the IR drop map, timing tables and the hand-off views with their
 # read-back on the ECO's layout, and its drop at peak activity beside them (log in build/ir_peak_leakage.log)
 ECO_CHECK_VARIANT = FLOW_VARIANT=$(ECO_VARIANT) ASAP7_USE_VT='LVT SLVT RVT'
 eco-checks:
@@ -100,7 +100,8 @@ eco-checks:
 	$(MAKE) scan-shift vt-share CHECK_DB=$(ECO_RESULTS)/6_final.odb OWN_WORK=$(CURDIR)/build/own_leakage || status=1; \
 	$(MAKE) capture-timing CAPTURE_ODB=$(ECO_RESULTS)/6_final.odb CAPTURE_SIGNOFF=$(CURDIR)/build/signoff/leakage \
 	  CAPTURE_WORK=$(CURDIR)/build/capture_leakage || status=1; \
-	RF_STAGE=6_final $(MAKE) rf-slack $(ECO_CHECK_VARIANT) || status=1; \
+	$(MAKE) eco-rf-slack || status=1; \
+	$(MAKE) vt-left || status=1; \
 	$(MAKE) ir-map tables $(ECO_CHECK_VARIANT) IR_MAP_SIGNOFF=build/signoff/leakage TABLES_SIGNOFF=build/signoff/leakage \
 	  TABLES_OUT=build/tables_leakage || status=1; \
 	$(MAKE) handoff handoff-check $(ECO_CHECK_VARIANT) HANDOFF_VTS='LVT SLVT RVT' \

@@ -30,7 +30,7 @@ ECO_INPUTS = $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_SIGNOFF)/parasitics/SS.s
   $(ECO_PROJECT)/scripts/vt_cells.py $(ECO_PROJECT)/scripts/timing_session.tcl \
   $(ECO_PROJECT)/flow/mangrove_srch.sdc $(ECO_PROJECT)/flow/eco_leakage.mk
 
-.PHONY: eco-leakage eco-leakage-swaps eco-leakage-layout
+.PHONY: eco-leakage eco-leakage-swaps eco-leakage-layout eco-rf-slack
 
 # Swap list, final database, netlist, DEF, parasitics and GDS of the ECO
 eco-leakage: eco-leakage-swaps eco-leakage-layout
@@ -85,6 +85,12 @@ eco-leakage-layout: eco-leakage-swaps
 	rm -f $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
+
+# Worst setup slack of each register-file port on the ECO's routed database
+# The flow's rf-slack target first makes its placement, which the ECO's variant must never rebuild:
+# that would synthesize and place a new layout over the copied netlist and chain listing.
+eco-rf-slack:
+	RF_STAGE=6_final $(ECO_ORFS) run RUN_SCRIPT=$(ECO_PROJECT)/scripts/rf_port_slack.tcl
 
 # The apply step on bad swap lists, each of which must fail with its own message
 ECO_CASES = $(ECO_PROJECT)/tests/cases/eco_leakage
