@@ -1397,18 +1397,253 @@ RTL freeze
 The RTL is frozen as of commit 6e1b53a. From there on, an RTL change needs a reason from a report,
 a review or a failing test, named in its commit.
 
+Leakage recovery
+----------------
+
+Between paging slots the block waits with both clocks gated, and all it draws then is leakage. The
+layout closes timing with LVT cells and a few SLVT ones, while most paths have far more slack than an
+LVT cell buys. At TT an RVT cell leaks about a tenth of its LVT twin and an SLVT cell six to ten times
+more. Release 1.3 therefore swaps cells to a flavor of lower leakage on the routed database of the
+base flow (``make eco-leakage``, in ``scripts/eco_leakage.tcl``). A swap keeps the cell's footprint,
+so no cell moves and no wire changes, and only the threshold implant layers of the GDS differ. The
+base flow and its layout stay as they were, and the ECO starts from their final database.
+
+Policy
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule
+     - Setting
+   * - Swaps
+     - LVT to RVT, SLVT to LVT or RVT, to the same cell of the other flavor
+   * - Cells that keep their flavor
+     - the clock network (tree buffers, clock gates, the macros' clock path), the reset port buffer and
+       the two reset delay cells, and every flop
+   * - Slack
+     - no endpoint ends with less than the smaller of its base slack and 10 ps, for setup at SS and
+       hold at SS and FF, in modes func, shift and capture
+   * - Slew and capacitance
+     - no more violations of the Liberty limits than the base layout has (none). Fanout does not change.
+
+Flops keep their flavor because a flop of another flavor loads its clock net with another pin
+capacitance. That moves every register's clock arrival a little, and with it the mean arrival from which
+the constraints count the port budgets. With flops swapped (run leakage-1), sign-off took another
+reference register 1.6 ps later, and ``core_rst_n`` went from +0.16 to -1.40 ps at func SS.
+
+Swap order
+~~~~~~~~~~
+
+``scripts/vt_cells.py`` reads the kit's Liberty and gives each cell its mean leakage over the
+Liberty states at TT and its worst delay at SS for a 20 ps input slew and a 2 fF load. A candidate is
+one instance and one flavor step. Its rank is the leakage that the step saves at TT divided by the
+delay that it adds, with at least 0.5 ps taken as the delay. An SLVT cell has three steps (SLVT to
+LVT, SLVT to RVT, LVT to RVT), and a step is taken only if the instance still has the flavor that the
+step starts from.
+
+One openroad session holds the routed layout with the sign-off parasitics at SS and FF in mode func.
+The floors are read in that session before any swap. The candidates are then taken in rank order in
+groups. A candidate whose worst setup slack is under the floor plus three times its estimated delay
+increase and 3 ps is passed over without a trial, since the estimate is taken at one slew and load.
+Each group is swapped, timed incrementally at both corners, and kept if no endpoint ends under its
+floor. A group that breaks the policy is undone and split in halves until the single swaps that break
+it are found and left out. The group grows to 2,048 while groups pass and shrinks to a quarter after
+one fails. Swaps behind a new slew or capacitance violation are then undone.
+
+Three sessions follow side by side, one each for func, shift and capture, each with the base floors
+of its own mode. Each undoes the swaps on the worst path of any endpoint under its floor, and the list
+loses every swap that one of them undid. The rounds repeat until one undoes nothing. The list is
+written to the base database by ``swapMaster``, and the flow's final report and stream-out make the
+variant ``leakage``: final database, netlist, DEF, parasitics and GDS.
+
+The constraints choose the port reference register for SS and FF together in this session, so port
+slacks there differ from a one-corner session by a picosecond or two. The result is therefore judged
+again afterwards in one-corner sessions like sign-off's: ``make endpoint-tables`` writes every
+endpoint's slack for both layouts, and ``make slack-policy`` fails on any endpoint under its floor or
+missing.
+
+Results
+~~~~~~~
+
+Run release-1.3. ``make power-split`` gives the power of the routed layout per flavor and unit, with
+the sign-off parasitics and the sustained workload's activity. Leakage in uW, workload power at TT
+in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard cells
+     - Release 1.2
+     - Release 1.3
+   * - SLVT, LVT, RVT cells
+     - 4,066, 63,201, 0
+     - 1,571, 18,006, 47,690
+   * - SLVT share
+     - 6.0%
+     - 2.3%
+   * - Leakage at TT
+     - 120.5
+     - 54.7 (-54.6%)
+   * - Leakage at SS
+     - 1,013.8
+     - 480.2 (-52.6%)
+   * - Leakage at FF
+     - 69.8
+     - 33.1 (-52.5%)
+   * - Internal power at TT
+     - 20.830
+     - 20.305
+   * - Switching power at TT
+     - 8.744
+     - 8.641
+   * - Leakage at TT, macros included
+     - 0.894
+     - 0.828
+   * - Total on the workload at TT, with the stated macro power
+     - 39.469
+     - 38.775
+
+The macros leak 773.4 uW in their typical-only models, which no swap reaches. Internal power falls
+because an RVT cell's inputs load their drivers less, and the switching power for the same reason.
+
+By unit, with the cells left at LVT and SLVT (leakage at TT in uW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - RVT
+     - LVT
+     - SLVT
+     - Release 1.2
+     - Release 1.3
+   * - Fingers
+     - 27,625
+     - 18,783
+     - 7,874
+     - 968
+     - 49.29
+     - 23.07
+   * - Accumulate
+     - 4,633
+     - 2,781
+     - 1,672
+     - 180
+     - 9.84
+     - 4.98
+   * - Core registers
+     - 5,268
+     - 4,005
+     - 1,263
+     - 0
+     - 9.61
+     - 3.25
+   * - Combiner
+     - 4,426
+     - 3,258
+     - 1,050
+     - 118
+     - 9.12
+     - 3.64
+   * - Register file
+     - 6,020
+     - 4,807
+     - 1,191
+     - 22
+     - 8.44
+     - 3.85
+   * - Window
+     - 6,186
+     - 5,098
+     - 1,068
+     - 20
+     - 7.94
+     - 3.41
+   * - Sequencer
+     - 2,537
+     - 1,873
+     - 640
+     - 24
+     - 5.99
+     - 1.83
+   * - Lanes
+     - 2,567
+     - 1,671
+     - 848
+     - 48
+     - 4.26
+     - 2.34
+   * - Clock tree
+     - 938
+     - 0
+     - 937
+     - 1
+     - 3.67
+     - 3.67
+   * - Other units
+     - 4,426
+     - 3,355
+     - 1,034
+     - 37
+     - 7.78
+     - 2.87
+   * - Unattributed
+     - 2,641
+     - 2,059
+     - 429
+     - 153
+     - 4.54
+     - 1.80
+
+``make vt-left`` lists the cells left at LVT and SLVT with their worst setup slack at func SS over
+the pins off the clock network:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - LVT
+     - SLVT
+     - Why it stayed
+   * - Clock network
+     - 1,297
+     - 330
+     - kept by the policy
+   * - Reset port buffer and delay cells
+     - 1
+     - 2
+     - kept by the policy (the path has +0.2 ps)
+   * - Flops
+     - 8,064
+     - 0
+     - kept by the policy, although 4,865 have more than 100 ps
+   * - Other logic
+     - 8,644
+     - 1,239
+     - slack: median +26.1 ps at LVT and +18.3 ps at SLVT, and 9,658 of the 9,883 under 50 ps
+
+Of the logic left, 9,743 cells were passed over on their slack and 140 were tried and undone. The
+fingers keep the most (6,412 logic cells, median +24.1 ps), because their filter and weight paths are
+the block's most critical. The few cells left with more than 100 ps of their own slack were tried and
+undone because their swap moved an endpoint elsewhere that was already at its floor.
+
 Sign-off results
 ----------------
 
-These are the results of run release-1.2, ``make signoff`` on a clean checkout of commit 0e5d5a0,
-which gave SIGNOFF PASS and rebuilt the layout of runs release-1.0 and release-1.1 unchanged. Timing
-uses extracted parasitics (one set of RC rules for every corner), propagated clocks and 5% derates.
-Figures on paths through the SRAMs rest on their typical-only models and are estimates.
+These are the results of run release-1.3, ``make signoff`` on a clean checkout of commit RELCOMMIT,
+for the layout of the leakage recovery, which gave SIGNOFF PASS. The base layout in the same run was
+release 1.2's, rebuilt unchanged, and signed off as before. Timing uses extracted parasitics (one set
+of RC rules for every corner), propagated clocks and 5% derates. Figures on paths through the SRAMs
+rest on their typical-only models and are estimates.
 
 .. include:: signoff_timing.rst
 
-Each register-file port's worst setup slack at SS, from ``make rf-slack`` on the routed database
-(specific requirement 1):
+Each register-file port's worst setup slack at SS on the routed database (specific requirement 1),
+from ``make eco-rf-slack``. The swaps used most of the write ports' margin, which the policy allows
+down to 10 ps:
 
 .. list-table::
    :header-rows: 1
@@ -1419,40 +1654,40 @@ Each register-file port's worst setup slack at SS, from ``make rf-slack`` on the
      - Worst endpoint
    * - ``rf_rd_data_0``
      - 46
-     - +327.7 ps
+     - +210.2 ps
      - ``u_core.u_accumulate_0.entry_q[11]$_DFF_P_/D``
    * - ``rf_rd_data_1``
      - 46
-     - +347.7 ps
+     - +232.2 ps
      - ``u_core.u_accumulate_1.entry_q[29]$_DFF_P_/D``
    * - ``rf_rd_data_2``
      - 46
-     - +315.3 ps
-     - ``u_core.u_accumulate_2.entry_q[8]$_DFF_P_/D``
+     - +210.8 ps
+     - ``u_core.u_accumulate_2.entry_q[0]$_DFF_P_/D``
    * - ``rf_rd_data_3``
      - 46
-     - +333.3 ps
+     - +248.1 ps
      - ``u_core.u_accumulate_3.entry_q[4]$_DFF_P_/D``
    * - ``rf_wr_data_0``
      - 45
-     - +92.5 ps
-     - ``u_core.u_peak_sorter.take_ahead[0][0]$_DFF_P_/D``
+     - +32.4 ps
+     - ``u_core.u_peak_sorter.take_ahead[0][1]$_DFF_P_/D``
    * - ``rf_wr_data_1``
      - 46
-     - +108.0 ps
+     - +13.8 ps
      - ``u_core.u_peak_sorter.take_ahead[0][4]$_DFF_P_/D``
    * - ``rf_wr_data_2``
      - 46
-     - +156.1 ps
-     - ``u_core.u_peak_sorter.take_ahead[0][4]$_DFF_P_/D``
+     - +17.5 ps
+     - ``u_core.u_peak_sorter.take_ahead[0][6]$_DFF_P_/D``
    * - ``rf_wr_data_3``
      - 46
-     - +155.4 ps
-     - ``u_core.u_peak_sorter.take_ahead[0][0]$_DFF_P_/D``
+     - +46.7 ps
+     - ``u_core.u_peak_sorter.take_ahead[0][6]$_DFF_P_/D``
 
 .. figure:: ir_drop.png
 
-   Static IR drop of run release-1.2 at TT on the sustained workload, fed at the M9 pins
-   (``make ir-map``). The worst drop is 4.75 mV (0.68%) on VDD at result bank 1 and 3.88 mV (0.55%)
+   Static IR drop of run release-1.3 at TT on the sustained workload, fed at the M9 pins
+   (``make ir-map``). The worst drop is 4.75 mV (0.68%) on VDD at result bank 1 and 3.82 mV (0.55%)
    on VSS at a clock leaf buffer. Both are estimates, because the SRAM power comes from typical-only
    models and the 2.0 and 0.5 mW that the requirements assume.
