@@ -7,9 +7,18 @@ Viterbi decoder on its east side and the AHB-Lite fabric on its north side. Its 
 pins enter from the south. You take it as the hand-off views that ``make handoff`` writes from the
 routed layout.
 
-Every coordinate and figure below comes from run release-1.2, the signed-off release layout, and its
-hand-off views, unless the text names another run. Pin positions, clock arrivals and chain lengths
-change with every layout, so read them again from the views of the layout that you integrate.
+The release layout is release 1.3, the leakage recovery of release 1.2's layout. ``make signoff``
+writes its views to ``build/handoff_leakage/views`` (``make handoff handoff-check FLOW_VARIANT=leakage
+ASAP7_USE_VT='LVT SLVT RVT' HANDOFF_VTS='LVT SLVT RVT' HANDOFF_WORK=build/handoff_leakage``) and the
+base layout's to ``build/handoff/views``. The recovery changed cell masters only, so release 1.3 has
+release 1.2's outline, pins, placement, clock tree, chains and wires, and every coordinate, clock
+arrival and chain length below holds for both. Timing figures name the run that made them. Pin
+positions, clock arrivals and chain lengths change with every layout, so read them again from the
+views of the layout that you integrate.
+
+The cells of release 1.3 come in all three threshold flavors (47,690 RVT, 18,006 LVT and 1,571 SLVT
+of 67,267). Read the kit's RVT Liberty, LEF and GDS beside the LVT and SLVT ones wherever you use the
+netlists, the SPEF or the GDS.
 
 Hand-off views
 --------------
@@ -597,10 +606,10 @@ run release-1.2 shifts a pattern through every stage of all eight chains in the 
 Not checked
 -----------
 
-The following were not checked on the layout and views of run release-1.2:
+The following were not checked on the layout and views of run release-1.3:
 
 * The DRC deck ran on the 49 of the die's 242 windows that sign-off draws. Twelve further draws on
-  the same layout (run release-1.1) reached 191 windows. The others were not checked.
+  the same layout (run release-1.3) reached 191 windows. The others were not checked.
 * No DRC or LVS ran on the hand-off GDS, and none with the SRAM layouts merged.
 * The abstract was not placed and routed in a chip, so pin access through the M1 to M8 obstructions,
   which also cover the pin shapes, was not tried.

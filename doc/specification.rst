@@ -1633,7 +1633,7 @@ undone because their swap moved an endpoint elsewhere that was already at its fl
 Sign-off results
 ----------------
 
-These are the results of run release-1.3, ``make signoff`` on a clean checkout of commit RELCOMMIT,
+These are the results of run release-1.3, ``make signoff`` on a clean checkout of commit 5b496a8,
 for the layout of the leakage recovery, which gave SIGNOFF PASS. The base layout in the same run was
 release 1.2's, rebuilt unchanged, and signed off as before. Timing uses extracted parasitics (one set
 of RC rules for every corner), propagated clocks and 5% derates. Figures on paths through the SRAMs

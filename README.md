@@ -13,28 +13,30 @@ flat block, `mangrove_srch`, in ASAP7 at 1.125 GHz with six SRAM macros.
 The picture is drawn by `scripts/render_layout.py --floorplan` from the placed database; a routed
 view is in `runs/`.
 
-Release 1.2 is signed off. Run release-1.2 is `make signoff` on a clean checkout of commit 0e5d5a0
-with `build/` empty, as one command, and its sign-off gave SIGNOFF PASS with 29 checks passed and 5
-not applicable; `signoff run signoff/mangrove_srch.toml --release` on the same build gave SIGNOFF PASS
-as well. The project's own checks in the same command passed: scan shift, four-state run, SLVT share,
-register-file port slack, scan capture timing, the mutant equivalence proofs, and the hand-off views
-with their read-back. The run rebuilt the layout of releases 1.0 and 1.1 unchanged, so the layout
-figures below are those of all three. `signoff/pending` is empty. The setup margin is thin: +0.2 ps on
-`core_rst_n` into the reset synchronizer and +1.7 ps on a finger's filter register at SS.
+Release 1.3 is signed off. It is release 1.2's routed layout after a scripted leakage recovery that
+swapped 48,633 standard cells to a threshold flavor of lower leakage and changed nothing else. Run
+release-1.3 is `make signoff` on a clean checkout of commit 5b496a8 with `build/` empty, as one
+command: it rebuilt and signed off release 1.2's layout, ran the recovery, and gave SIGNOFF PASS on its
+layout with 29 checks passed and 5 not applicable, the frozen check among the passed ones.
+`signoff run signoff/mangrove_srch_leakage.toml --release` on the same build gave SIGNOFF PASS as
+well. The project's own checks in the same command passed on both layouts, and on the new one also
+the slack policy of the recovery. Standard-cell leakage fell by 54.6% at TT and 52.6% at SS.
+`signoff/pending` is empty. The setup margin is thin: +0.2 ps on `core_rst_n` into the reset
+synchronizer, as in release 1.2.
 
 ## Targets and results
 
-Bench figures come from `make bench`. Layout figures come from run release-1.2, which is
-`make signoff` on a clean checkout of commit 0e5d5a0 (`runs/release-1.2.rst`), with extracted
-parasitics and propagated clocks.
+Bench figures come from `make bench`. Layout figures come from run release-1.3, which is
+`make signoff` on a clean checkout of commit 5b496a8 (`runs/release-1.3.rst`), with extracted
+parasitics and propagated clocks, for the layout of the leakage recovery.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, setup | 1.125 GHz (0.888 ns) at SS, 27 ps uncertainty, 5% OCV | +0.2 ps worst func SS; +461.6 ps shift SS |
-| Hold at SS and FF | 8 ps uncertainty | func +20.5 ps SS, +7.3 ps FF; shift +20.5 ps SS, +7.3 ps FF |
-| Per clock and mode | each clock's own worst setup and hold | core_clk: func setup +0.2 ps SS, hold +7.3 ps FF; shift setup +688.9 ps SS, hold +7.3 ps FF. fabric_clk: func setup +414.0 ps SS, hold +15.0 ps FF; shift setup +461.6 ps SS, hold +15.0 ps FF |
+| Core clock, setup | 1.125 GHz (0.888 ns) at SS, 27 ps uncertainty, 5% OCV | +0.2 ps worst func SS; +294.5 ps shift SS |
+| Hold at SS and FF | 8 ps uncertainty | func +27.1 ps SS, +10.7 ps FF; shift +27.1 ps SS, +10.7 ps FF |
+| Per clock and mode | each clock's own worst setup and hold | core_clk: func setup +0.2 ps SS, hold +10.7 ps FF; shift setup +666.6 ps SS, hold +10.7 ps FF. fabric_clk: func setup +294.5 ps SS, hold +14.9 ps FF; shift setup +294.5 ps SS, hold +14.9 ps FF |
 | Scan shift mode | 100 MHz | timed in mode shift (above); all eight chains of the routed netlist shift in order (`make scan-shift DB_STAGE=6_final`) |
-| Scan capture | 100 MHz on both clocks (project check, not a sign-off mode) | core_clk setup +688.9 ps SS, hold +20.5 ps SS, +7.3 ps FF; fabric_clk setup +461.6 ps SS, hold +40.4 ps SS, +15.0 ps FF (`make capture-timing`) |
+| Scan capture | 100 MHz on both clocks (project check, not a sign-off mode) | core_clk setup +666.6 ps SS, hold +27.1 ps SS, +10.7 ps FF; fabric_clk setup +294.5 ps SS, hold +40.2 ps SS, +14.9 ps FF (`make capture-timing`) |
 | West input delay | 355 ps | met; port registers within the 5% skew bound (8.6 ps from the mean at SS, limit 44.4 ps) |
 | East output delay | 400 ps | met |
 | AHB input and output delay | 1.25 ns | met |
@@ -43,15 +45,44 @@ parasitics and propagated clocks.
 | Outline | 2:1, 22,100 um2 at most | 210.06 x 105.03 um, 22,063 um2 |
 | Starting utilization | 53% | 53.1% at the floorplan, 57.6% routed |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 |
-| Static IR drop | within 2% per rail | VDD 0.68% (4.75 mV, at result bank 1), VSS 0.55% (3.88 mV) at TT on the workload, fed at the M9 pins (estimate: typical-only SRAM models); map in `doc/ir_drop.png`. At peak activity (search, all fingers, a beat every cycle): VDD 0.54%, VSS 0.64% (`make ir-peak`) |
-| SLVT share | at most 35% of cells | 6.0% of 67,267 cells (`make vt-share DB_STAGE=6_final`) |
-| Register file | flops, per-port setup slack at SS | 4 x 6 x 46 flops; worst port +92.5 ps (rf_wr_data_0); table in the specification |
-| DRC | nothing beyond a stock block | 0 markers beyond a stock block in the windows that sign-off drew and in twelve further draws on the same layout, 191 of 242 windows in all (`runs/release-1.1.rst`) |
+| Static IR drop | within 2% per rail | VDD 0.68% (4.75 mV, at result bank 1), VSS 0.55% (3.82 mV) at TT on the workload, fed at the M9 pins (estimate: typical-only SRAM models); map in `doc/ir_drop.png`. At peak activity (search, all fingers, a beat every cycle): VDD 0.54%, VSS 0.63% (`make ir-peak`) |
+| SLVT share | at most 35% of cells | 2.3% of 67,267 cells; 70.9% RVT, 26.8% LVT (`make vt-share`) |
+| Register file | flops, per-port setup slack at SS | 4 x 6 x 46 flops; worst port +13.8 ps (rf_wr_data_1); table in the specification |
+| DRC | nothing beyond a stock block | 0 markers beyond a stock block in the windows that sign-off drew and in twelve further draws on the same layout, 191 of 242 windows in all (`runs/release-1.3.rst`) |
 | LVS, equivalence | clean | pass |
-| Power | reported | 39.5 mW on the workload at TT, 11.7 mW in the macros |
+| Power | reported | 38.8 mW on the workload at TT (39.5 mW in release 1.2), 11.7 mW in the macros |
+| Leakage recovery (release 1.3) | standard-cell leakage at least 50% below release 1.2's at TT and SS, no endpoint under the smaller of its release-1.2 slack and 10 ps, total power not higher | 54.7 uW at TT (-54.6%), 480.2 uW at SS (-52.6%); 149,027 endpoints of func, shift and capture at or above their floor (`make slack-policy`); power 38.78 against 39.47 mW |
 | Size | about 50,000 cells (estimate) | 65,895 cells at synthesis, 67,267 placed and routed |
 | Coverage, mutants | coverage from RTL freeze, mutants | 99.5% lines, 98.1% branches; 96.7% and 90% of mutants caught |
 | Timing models (hand-off) | at most 5 ps optimistic and 30 ps pessimistic per port group | within 0.1 ps of the block in every port group, both modes, SS and FF (`make handoff-check`) |
+
+## Release 1.3
+
+Release 1.3 is the layout of run release-1.3 at commit 5b496a8 (`runs/release-1.3.rst`): release
+1.2's routed layout with 48,633 of its 67,267 standard cells swapped to a threshold flavor of lower
+leakage by `make eco-leakage`. Only cell masters changed. No cell moved, no wire changed, and the clock
+network, the reset cells and the flops kept their flavor, which sign-off's frozen check confirms
+against release 1.2's final database (ports, logic, placement, clock tree, pins, pin order, outline and
+every routing and via layer). The RTL is still the one frozen at 6e1b53a, and the base flow builds and
+signs off release 1.2's layout as before.
+
+Changed since release 1.2:
+
+- Standard-cell leakage fell by 54.6% at TT (120.5 to 54.7 uW) and by 52.6% at SS (1,013.8 to
+  480.2 uW), by `make power-split` on both layouts. The workload power at TT fell from 39.47 to
+  38.78 mW (internal 20.83 to 20.31, switching 8.74 to 8.64, leakage 0.89 to 0.83). The macros' 773 uW
+  of leakage is not touched.
+- Cells by flavor: 47,690 RVT, 18,006 LVT (8,064 of them flops) and 1,571 SLVT (2.3%), against 63,201
+  LVT and 4,066 SLVT (6.0%).
+- Every endpoint keeps at least the smaller of its release-1.2 slack and 10 ps, for setup at SS and
+  hold at SS and FF in func, shift and capture (`make slack-policy`, 149,027 endpoints in nine
+  tables). The worst setup slack is unchanged (+0.2 ps on `core_rst_n`); the worst hold slack rose from
+  +7.3 to +10.7 ps at FF, and fabric_clk's worst setup fell from +414.0 to +294.5 ps.
+- Flops keep their flavor. With them swapped (run leakage-1), their new clock-pin loads moved the mean
+  clock arrival that the port budgets count from, sign-off took another reference register, and
+  `core_rst_n` fell to -1.4 ps.
+- The hand-off views of the new layout are written by `make signoff` to `build/handoff_leakage/views`
+  and read back with the same bounds. The base layout's views stay in `build/handoff/views`.
 
 ## Release 1.2
 
@@ -102,7 +133,10 @@ to outlive it.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, run by `.ci/run` step by step: lock, design and the twelve bench runs, coverage, the revisit covers, mutants, the flow through global placement, early sign-off on the placed database, the floorplan and scan check, the four-state run, the scan shift and the SLVT share. About 14 minutes on 8 cores. |
-| `make signoff` | Rebuilds the layout to GDS (about 60 minutes on 8 cores), runs the full sign-off and the project's own checks on the routed layout, times scan capture, runs the mutant proofs, draws the IR drop map, writes the timing tables and the hand-off views, and reads the views back. Only a SIGNOFF PASS there is signed off. |
+| `make signoff` | Rebuilds the layout to GDS (about 60 minutes on 8 cores), runs the full sign-off and the project's own checks on the routed layout, times scan capture, runs the mutant proofs, writes the timing tables and the hand-off views, and reads the views back; then runs the leakage recovery on that layout (`make eco-signoff`) beside those checks. Only a SIGNOFF PASS there is signed off. |
+| `make eco-leakage` | After the base layout's full sign-off: the threshold swap on its routed database, with the repairs in shift, capture and func, and the variant `leakage` (final database, netlist, DEF, SPEF, GDS). About 30 minutes at 4 threads; kept while its inputs' content is unchanged |
+| `make eco-signoff` | `make eco-leakage`, the full sign-off of its layout with `signoff/mangrove_srch_leakage.toml`, and `make eco-checks` |
+| `make eco-checks` | On the ECO's layout: endpoint tables of both layouts and the slack policy, the power split of both, scan shift, SLVT share, capture timing, register-file port slack (`make eco-rf-slack`), the cells left at LVT and SLVT (`make vt-left`), the IR map, timing tables, the hand-off views and their read-back, and the drop at peak activity |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make coverage` | Line and branch coverage of the bench |
 | `make revisit` | Hit count of each register-file entry's `minimum_revisit` cover, from a bench build with cover points |
@@ -126,7 +160,7 @@ to outlive it.
 | `make tables` | Timing by mode, corner and clock, and the ten worst functional paths, from the last full sign-off |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC and Liberty models of the routed block, in `build/handoff/views` |
 | `make handoff-check` | Reads each view back with the tool that would consume it and compares the models with the block |
-| `make drc-draws` | After `make signoff`: the DRC deck on twelve further window draws (`--seed 1` to `12`, about 40 minutes on 14 cores), and the map of the windows covered |
+| `make drc-draws` | After `make signoff`: the DRC deck on twelve further window draws (`--seed 1` to `12`, about 40 minutes on 14 cores), and the map of the windows covered; `DRC_CONFIG=signoff/mangrove_srch_leakage.toml DRC_FULL=build/signoff/leakage DRC_PREFIX=build/signoff/leakage-drc-seed` for the ECO's layout |
 
 `tests/cases/report_scripts.sh` runs the report scripts, the DRC window map among them, on their bad
 inputs. Each of these runs its check on bad inputs, each of which must fail: `make
@@ -136,7 +170,9 @@ delay 2 ps off), `make capture-timing-failing`, `make endpoint-tables-failing` (
 off inside its first net, a SPEF of one net and the fabric clock cut), `make slack-policy-failing`
 (an endpoint below the floor, one below a base slack under 10 ps, a missing endpoint, a new endpoint
 below the floor, an unreadable line, a missing and an empty table, and the release tables with one
-slack 0.001 ps lower), `make ir-peak-failing`, `make power-split-failing` (an
+slack 0.001 ps lower), `make eco-leakage-failing` (swap lists with a wrong base master, a master of
+another footprint and a row cut short), `make vt-left-failing` (a missing SPEF and a master without a
+flavor suffix), `make ir-peak-failing`, `make power-split-failing` (an
 empty and a truncated activity file, an unreadable row and an internal power 0.1 mW off sign-off's)
 and `make mutant-proofs-failing`.
 
@@ -158,6 +194,13 @@ and `make mutant-proofs-failing`.
 
 ## What is open
 
+- The leakage recovery keeps every flop at LVT, 8,064 of them, 4,865 with more than 100 ps of setup
+  slack. A flop of another flavor loads its clock net differently, which moves the mean clock arrival
+  that the port budgets count from, and `core_rst_n` has only +0.2 ps against it (run leakage-1). The
+  flops left hold about 21 uW of the 54.7 uW at TT.
+- The swap step times SS and FF in one session, where the constraints choose their port reference
+  register for both corners together; port slacks there differ from sign-off's by a picosecond or
+  two. The endpoint tables and the slack policy judge the result in one-corner sessions instead.
 - The DRC deck runs on a draw of 49 of the die's 242 windows. With twelve further draws (`make
   drc-draws`, on release 1.1's layout, which release 1.2 rebuilt unchanged) it reached 191 windows
   without a marker beyond a stock block's; the other 51, most of them over the sample banks, were not
