@@ -144,3 +144,25 @@ Area is the standard-cell area without macros.
      - 67,267 placed
      - 9,258
      - :doc:`release-1.2`
+   * - leakage-1
+     - as trial-24
+     - leakage recovery with flops swapped, on release-1.2's layout; SIGNOFF FAIL (slack, record)
+     - -1.4 func SS (sign-off, core_rst_n)
+     - -1.4
+     - +10.6 func FF
+     - unchanged wires
+     - 0 deck markers beyond a stock block in 49 of 242 windows
+     - 67,267 placed, 53,928 swapped
+     - 9,258
+     - :doc:`leakage-1`
+   * - leakage-2
+     - as trial-24
+     - leakage recovery with flops kept, on release-1.2's layout; SIGNOFF PASS
+     - +0.2 func SS (sign-off); capture +294.5 SS
+     - 0
+     - +10.7 func FF; capture +10.7 FF
+     - unchanged wires
+     - 0 deck markers beyond a stock block in 49 of 242 windows
+     - 67,267 placed, 48,633 swapped
+     - 9,258
+     - :doc:`release-1.3`
