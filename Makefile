@@ -11,6 +11,7 @@ include formal/proofs.mk
 include flow/handoff.mk
 include flow/eco_leakage.mk
 include scripts/vt_left.mk
+include scripts/cell_flavors.mk
 
 PLACED := $(FLOW_RESULTS)/3_3_place_gp.odb
 RUN_NAME ?= signoff

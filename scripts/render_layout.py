@@ -44,6 +44,11 @@ PIN_GROUPS = [
     ("clocks, resets", 0xff7f0e, lambda name: name.endswith("_clk") or name.endswith("_rst_n")),
 ]
 
+FLAVOR_WIDTH = 1280
+FLAVOR_HEIGHT = 610
+FLAVOR_LIMIT = 300 * 1024
+FLAVOR_COLOURS = [("RVT", 0xa1caf1), ("LVT", 0xf38400), ("SLVT", 0x882d17)]
+
 
 def fail(message):
     print(f"render_layout: FAIL: {message}")
@@ -108,9 +113,9 @@ def routed_view(gds, png, width):
         width = int(width * 0.8)
 
 
-def read_table(path):
+def read_table(path, writer="scripts/unit_extent.tcl"):
     if not os.path.isfile(path):
-        fail(f"no table {path}, run scripts/unit_extent.tcl first")
+        fail(f"no table {path}, run {writer} first")
     with open(path) as stream:
         lines = [line for line in stream if not line.startswith("#")]
     return list(csv.DictReader(lines, delimiter="\t"))
@@ -137,6 +142,44 @@ def label(shapes, text, x, y, centred=False):
 def macro_label(name):
     match = re.search(r"u_(sample|result)_buffer\.g_bank\[(\d+)\]", name)
     return (match.group(1), f"bank {match.group(2)}") if match else (name.split(".")[-1], "")
+
+
+def macro_names(patches, texts, boxes, names, pixel):
+    """Write each macro's name inside it, or on a white patch to its west where it is too narrow."""
+    line = 11 * pixel
+    for box, name in zip(boxes, names):
+        first, second = macro_label(name)
+        if box.width() >= (8 * len(second) + 4) * pixel and box.height() >= (2 * 11 + 4) * pixel:
+            label(texts, first, box.center().x, box.center().y + line / 2, centred=True)
+            label(texts, second, box.center().x, box.center().y - line / 2, centred=True)
+        else:
+            text = f"{first} {second}"
+            width = (8 * len(text) + 4) * pixel
+            patches.insert(db.DBox(box.left - width - 2 * pixel, box.center().y - line / 2 - pixel,
+                                   box.left - 2 * pixel, box.center().y + line / 2 + pixel))
+            label(texts, text, box.left - width / 2 - 2 * pixel, box.center().y, centred=True)
+
+
+def save_drawing(layout, styles, png, width, height, window):
+    """Render a drawn layout on white, each layer filled solid in its colour, later layers on top."""
+    view = lay.LayoutView()
+    view.show_layout(layout, False)
+    view.clear_layers()
+    view.max_hier()
+    for number, colour in styles:
+        props = lay.LayerPropertiesNode()
+        props.source = f"{number}/0@1"
+        props.fill_color = colour
+        props.frame_color = colour
+        props.dither_pattern = 0
+        props.width = 0
+        view.insert_layer(view.end_layers(), props)
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "true")
+    view.set_config("text-font", "0")
+    view.set_config("text-color", "#000000")
+    view.save_image_with_options(png, width, height, 0, 1, 0, window, False)
 
 
 def floorplan_view(units_dir, png, run):
@@ -225,22 +268,9 @@ def floorplan_view(units_dir, png, run):
         group_shapes[group].insert(shape)
 
     # Write the names, the title and the legend
-    # A macro too narrow for its name gets it on a white patch to its west.
     patches = layer(0xffffff, 2)
     texts = layer(0x000000, 1)
-    line = 11 * pixel
-    for row in macros:
-        box = box_of(row)
-        first, second = macro_label(row["name"])
-        if box.width() * scale >= 8 * len(second) + 4 and box.height() * scale >= 2 * 11 + 4:
-            label(texts, first, box.center().x, box.center().y + line / 2, centred=True)
-            label(texts, second, box.center().x, box.center().y - line / 2, centred=True)
-        else:
-            text = f"{first} {second}"
-            width = (8 * len(text) + 4) * pixel
-            patches.insert(db.DBox(box.left - width - 2 * pixel, box.center().y - line / 2 - pixel,
-                                   box.left - 2 * pixel, box.center().y + line / 2 + pixel))
-            label(texts, text, box.left - width / 2 - 2 * pixel, box.center().y, centred=True)
+    macro_names(patches, texts, [box_of(row) for row in macros], [row["name"] for row in macros], pixel)
     label(texts, f"mangrove_srch placed cells by unit, run {run}: die {die_box.width():.2f} x "
           f"{die_box.height():.2f} um", die_box.left, die_box.top + title_pixels / 2 * pixel)
     row_pixels = 15
@@ -262,24 +292,7 @@ def floorplan_view(units_dir, png, run):
         fail("the legend does not fit the picture")
 
     # Render the picture
-    view = lay.LayoutView()
-    view.show_layout(layout, False)
-    view.clear_layers()
-    view.max_hier()
-    for number, colour in styles:
-        props = lay.LayerPropertiesNode()
-        props.source = f"{number}/0@1"
-        props.fill_color = colour
-        props.frame_color = colour
-        props.dither_pattern = 0
-        props.width = 0
-        view.insert_layer(view.end_layers(), props)
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "true")
-    view.set_config("text-font", "0")
-    view.set_config("text-color", "#000000")
-    view.save_image_with_options(png, FLOORPLAN_WIDTH, FLOORPLAN_HEIGHT, 0, 1, 0, window, False)
+    save_drawing(layout, styles, png, FLOORPLAN_WIDTH, FLOORPLAN_HEIGHT, window)
     tag(png, f"scripts/render_layout.py --floorplan from {units_dir}, run {run}")
     size = os.path.getsize(png)
     print(f"render_layout: wrote {png}, {FLOORPLAN_WIDTH} x {FLOORPLAN_HEIGHT} pixels, {size // 1024} KB, "
@@ -288,16 +301,115 @@ def floorplan_view(units_dir, png, run):
         fail(f"{png} is {size // 1024} KB, above {FLOORPLAN_LIMIT // 1024} KB")
 
 
+def flavor_view(table, png, run):
+    print(f"render_layout: reading {table}")
+    rows = read_table(table, "scripts/cell_flavors.tcl")
+    die = [row for row in rows if row["kind"] == "die"]
+    macros = [row for row in rows if row["kind"] == "macro"]
+    cells = [row for row in rows if row["kind"] == "cell"]
+    if len(die) != 1 or not cells:
+        fail(f"{table} lacks the die or the cells")
+
+    def box_of(row):
+        return db.DBox(float(row["x1"]), float(row["y1"]), float(row["x2"]), float(row["y2"]))
+
+    die_box = box_of(die[0])
+
+    # Scale the die to the picture, with a legend column at the east
+    legend_pixels = 190
+    margin_pixels = 14
+    scale = (FLAVOR_WIDTH - legend_pixels - 2 * margin_pixels) / die_box.width()
+    pixel = 1.0 / scale
+    title_pixels = FLAVOR_HEIGHT - die_box.height() * scale - 2 * margin_pixels
+    window = db.DBox(die_box.left - margin_pixels * pixel,
+                     die_box.bottom - margin_pixels * pixel,
+                     die_box.left + (FLAVOR_WIDTH - margin_pixels) * pixel,
+                     die_box.bottom + (FLAVOR_HEIGHT - margin_pixels) * pixel)
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("flavors")
+    styles = []
+
+    def layer(colour, number):
+        index = layout.layer(number, 0)
+        styles.append((number, colour))
+        return top.shapes(index)
+
+    # Draw the cells flavor by flavor
+    # A row of cells is less than two pixels high, so neighbours share pixels. The lower flavors
+    # are drawn last to keep the few cells left at them visible, which widens them a little.
+    flavor_shapes = {}
+    counts = {}
+    for number, (flavor, colour) in enumerate(FLAVOR_COLOURS):
+        flavor_shapes[flavor] = layer(colour, 100 + number)
+        counts[flavor] = 0
+    for row in cells:
+        if row["flavor"] not in flavor_shapes:
+            fail(f"cell {row['name']} of unknown flavor {row['flavor']} in {table}")
+        flavor_shapes[row["flavor"]].insert(box_of(row))
+        counts[row["flavor"]] += 1
+
+    # Draw the macros and the die
+    macro_fill = layer(0xe8e8e8, 10)
+    macro_frame = layer(0x404040, 11)
+    for row in macros:
+        macro_fill.insert(box_of(row))
+        outline(macro_frame, box_of(row), pixel)
+    outline(layer(0x000000, 13), die_box, 1.5 * pixel)
+
+    # Write the names, the title and the legend
+    patches = layer(0xffffff, 2)
+    texts = layer(0x000000, 1)
+    macro_names(patches, texts, [box_of(row) for row in macros], [row["name"] for row in macros], pixel)
+    label(texts, f"mangrove_srch standard cells by threshold flavor, run {run}: die {die_box.width():.2f} x "
+          f"{die_box.height():.2f} um", die_box.left, die_box.top + title_pixels / 2 * pixel)
+    row_pixels = 15
+    swatch = 9 * pixel
+    legend_x = die_box.right + 18 * pixel
+    legend_y = die_box.top - 4 * pixel
+    entries = [(f"{flavor:<4} {counts[flavor]:>6,} {100.0 * counts[flavor] / len(cells):4.1f}%", flavor_shapes[flavor])
+               for flavor, _ in FLAVOR_COLOURS]
+    entries += [("", None), (f"{len(cells):,} cells", None), ("taps, decaps and", None), ("fillers not drawn", None)]
+    for number, (text, shapes) in enumerate(entries):
+        y = legend_y - number * row_pixels * pixel
+        if shapes is None:
+            label(texts, text, legend_x, y)
+            continue
+        shapes.insert(db.DBox(legend_x, y - swatch / 2, legend_x + swatch, y + swatch / 2))
+        label(texts, text, legend_x + swatch + 5 * pixel, y)
+    if legend_y - len(entries) * row_pixels * pixel < window.bottom:
+        fail("the legend does not fit the picture")
+
+    # Render the picture
+    save_drawing(layout, styles, png, FLAVOR_WIDTH, FLAVOR_HEIGHT, window)
+    tag(png, f"scripts/render_layout.py --flavors from {table}, run {run}")
+    size = os.path.getsize(png)
+    shares = ", ".join(f"{counts[flavor]} {flavor}" for flavor, _ in FLAVOR_COLOURS)
+    print(f"render_layout: wrote {png}, {FLAVOR_WIDTH} x {FLAVOR_HEIGHT} pixels, {size // 1024} KB, "
+          f"{len(cells)} cells ({shares}), {len(macros)} macros")
+    if size > FLAVOR_LIMIT:
+        fail(f"{png} is {size // 1024} KB, above {FLAVOR_LIMIT // 1024} KB")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Draw the routed view from a GDS, or the floorplan view "
-                                     "from the files of scripts/unit_extent.tcl.")
-    parser.add_argument("--floorplan", action="store_true", help="draw the placed cells by unit")
-    parser.add_argument("--run", default="route-24", help="run named in the floorplan picture")
+    parser = argparse.ArgumentParser(description="Draw the routed view from a GDS, the floorplan view "
+                                     "from the files of scripts/unit_extent.tcl, or the flavor view from the "
+                                     "table of scripts/cell_flavors.tcl.")
+    views = parser.add_mutually_exclusive_group()
+    views.add_argument("--floorplan", action="store_true", help="draw the placed cells by unit")
+    views.add_argument("--flavors", action="store_true", help="draw the standard cells by threshold flavor")
+    parser.add_argument("--run", default="route-24", help="run named in the floorplan or flavor picture")
     parser.add_argument("--width", type=int, default=WIDTH, help="width of the routed picture")
-    parser.add_argument("source", nargs="?", help="GDS, or the unit_extent.tcl folder for --floorplan")
+    parser.add_argument("source", nargs="?", help="GDS, the unit_extent.tcl folder for --floorplan, "
+                        "or the cell_flavors.tcl table for --flavors")
     parser.add_argument("png", nargs="?", help=f"picture to write, {DEFAULT_PNG} for --floorplan")
     arguments = parser.parse_args()
-    if arguments.floorplan:
+    if arguments.flavors:
+        if arguments.source is None or arguments.png is None:
+            parser.error("name the table and the picture of the flavor view")
+        flavor_view(arguments.source, arguments.png, arguments.run)
+    elif arguments.floorplan:
         floorplan_view(arguments.source or DEFAULT_UNITS, arguments.png or DEFAULT_PNG, arguments.run)
     elif arguments.png is None:
         parser.error(f"name the picture of the routed view, because {DEFAULT_PNG} holds the floorplan view")
