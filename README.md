@@ -10,8 +10,9 @@ flat block, `mangrove_srch`, in ASAP7 at 1.125 GHz with six SRAM macros.
 
 ![Floorplan of run release-1.2: placed cells colored by unit, the four sample banks along the north edge from the west corner, the two result banks at the east edge, and the pins by group](doc/layout.png)
 
-The picture is drawn by `scripts/render_layout.py --floorplan` from the placed database; a routed
-view is in `runs/`.
+The picture is drawn by `scripts/render_layout.py --floorplan` from the placed database of run
+release-1.2, whose placement release 1.3 keeps cell for cell; a routed view and the cells by
+threshold flavor are in `runs/`.
 
 Release 1.3 is signed off. It is release 1.2's routed layout after a scripted leakage recovery that
 swapped 48,633 standard cells to a threshold flavor of lower leakage and changed nothing else. Run
@@ -83,6 +84,8 @@ Changed since release 1.2:
   `core_rst_n` fell to -1.4 ps.
 - The hand-off views of the new layout are written by `make signoff` to `build/handoff_leakage/views`
   and read back with the same bounds. The base layout's views stay in `build/handoff/views`.
+- `runs/release-1.3-flavors.png` shows the cells by flavor (`make flavor-pictures`). The LVT cells
+  left are the flops and clock cells all over the core and the logic of the fingers' critical paths.
 
 ## Release 1.2
 
@@ -136,6 +139,7 @@ to outlive it.
 | `make signoff` | Rebuilds the layout to GDS (about 60 minutes on 8 cores), runs the full sign-off and the project's own checks on the routed layout, times scan capture, runs the mutant proofs, writes the timing tables and the hand-off views, and reads the views back; then runs the leakage recovery on that layout (`make eco-signoff`) beside those checks. Only a SIGNOFF PASS there is signed off. |
 | `make eco-leakage` | After the base layout's full sign-off: the threshold swap on its routed database, with the repairs in shift, capture and func, and the variant `leakage` (final database, netlist, DEF, SPEF, GDS). About 30 minutes at 4 threads; kept while its inputs' content is unchanged |
 | `make eco-signoff` | `make eco-leakage`, the full sign-off of its layout with `signoff/mangrove_srch_leakage.toml`, and `make eco-checks` |
+| `make flavor-pictures` | The standard cells by threshold flavor, for the base and the ECO layouts, in `runs/` |
 | `make eco-checks` | On the ECO's layout: endpoint tables of both layouts and the slack policy, the power split of both, scan shift, SLVT share, capture timing, register-file port slack (`make eco-rf-slack`), the cells left at LVT and SLVT (`make vt-left`), the IR map, timing tables, the hand-off views and their read-back, and the drop at peak activity |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make coverage` | Line and branch coverage of the bench |
