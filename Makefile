@@ -151,4 +151,5 @@ clean:
 IR_MAP_SIGNOFF ?= build/signoff/full
 IR_MAP_PNG ?= doc/ir_drop.png
 ir-map:
+	mkdir -p $(dir $(IR_MAP_PNG))
 	$(PYTHON_EXE) scripts/ir_map.py $(IR_MAP_SIGNOFF)/ir $(IR_MAP_PNG)
