@@ -18,11 +18,13 @@ Release 1.3 is signed off. It is release 1.2's routed layout after a scripted le
 swapped 48,633 standard cells to a threshold flavor of lower leakage and changed nothing else. Run
 release-1.3 is `make signoff` on a clean checkout of commit 5b496a8 with `build/` empty, as one
 command: it rebuilt and signed off release 1.2's layout, ran the recovery, and gave SIGNOFF PASS on its
-layout with 29 checks passed and 5 not applicable, the frozen check among the passed ones.
+layout with 30 checks passed, the frozen check among them, and 4 not applicable.
 `signoff run signoff/mangrove_srch_leakage.toml --release` on the same build gave SIGNOFF PASS as
-well. The project's own checks in the same command passed on both layouts, and on the new one also
-the slack policy of the recovery. Standard-cell leakage fell by 54.6% at TT and 52.6% at SS.
-`signoff/pending` is empty. The setup margin is thin: +0.2 ps on `core_rst_n` into the reset
+well. The project's own checks passed on both layouts, and on the new one also the recovery's slack
+policy, except that the command ended with status 2 on one report step: the base layout's IR map had
+no folder to go to, so it and the base layout's timing tables were drawn afterwards on the same build
+(fixed in c396f2c, `runs/release-1.3.rst`). Standard-cell leakage fell by 54.6% at TT and 52.6% at
+SS. `signoff/pending` is empty. The setup margin is thin: +0.2 ps on `core_rst_n` into the reset
 synchronizer, as in release 1.2.
 
 ## Targets and results
