@@ -1491,7 +1491,7 @@ in mW:
      - 480.2 (-52.6%)
    * - Leakage at FF
      - 69.8
-     - 33.1 (-52.5%)
+     - 33.1 (-52.6%)
    * - Internal power at TT
      - 20.830
      - 20.305

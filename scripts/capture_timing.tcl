@@ -1,23 +1,7 @@
 # Scan capture timing
 
-proc fail {message} {
-  puts "capture_timing: FAIL: $message"
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc readable {file} {
-  if {![file readable $file]} {
-    fail "cannot read $file"
-  }
-  return $file
-}
+set script_label capture_timing
+source [file join [file dirname [info script]] script_setup.tcl]
 
 # List the sections that every run must report, by check and corner
 set required {

@@ -1,16 +1,7 @@
 # Standard cells by threshold flavor
 
-proc fail {message} {
-  puts "cell_flavors: FAIL: $message"
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
+set script_label cell_flavors
+source [file join [file dirname [info script]] script_setup.tcl]
 
 proc microns {rect} {
   return [format "%.3f\t%.3f\t%.3f\t%.3f" \

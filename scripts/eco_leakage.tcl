@@ -1,26 +1,7 @@
 # Leakage recovery by threshold swap
 
-proc fail {message} {
-  puts "eco_leakage: FAIL: $message"
-  exit 1
-}
-
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default ne ""} {
-    return $default
-  }
-  fail "$name is not set"
-}
-
-proc readable {file} {
-  if {![file readable $file]} {
-    fail "cannot read $file"
-  }
-  return $file
-}
+set script_label eco_leakage
+source [file join [file dirname [info script]] script_setup.tcl]
 
 set step [setting ECO_STEP]
 if {$step ni {swap repair apply}} {

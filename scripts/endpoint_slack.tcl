@@ -1,23 +1,7 @@
 # Endpoint slack table
 
-proc fail {message} {
-  puts "endpoint_slack: FAIL: $message"
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc readable {file} {
-  if {![file readable $file]} {
-    fail "cannot read $file"
-  }
-  return $file
-}
+set script_label endpoint_slack
+source [file join [file dirname [info script]] script_setup.tcl]
 
 set started [clock seconds]
 set mode [setting ENDPOINT_MODE]

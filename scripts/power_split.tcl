@@ -2,24 +2,8 @@
 
 set started [clock seconds]
 
-proc fail {message} {
-  puts "power_split: FAIL: $message"
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc readable {file} {
-  if {![file readable $file]} {
-    fail "cannot read $file"
-  }
-  return $file
-}
+set script_label power_split
+source [file join [file dirname [info script]] script_setup.tcl]
 
 proc microwatts {milliwatts} {
   return [format %.2f [expr {1000.0 * $milliwatts}]]

@@ -160,6 +160,33 @@ def macro_names(patches, texts, boxes, names, pixel):
             label(texts, text, box.left - width / 2 - 2 * pixel, box.center().y, centred=True)
 
 
+def row_box(row):
+    return db.DBox(float(row["x1"]), float(row["y1"]), float(row["x2"]), float(row["y2"]))
+
+
+class Canvas:
+    """The die scaled to a picture with a legend column at the east, and its drawing layers"""
+
+    def __init__(self, die_box, width, height, legend_pixels, cell_name):
+        margin_pixels = 14
+        scale = (width - legend_pixels - 2 * margin_pixels) / die_box.width()
+        self.pixel = 1.0 / scale
+        self.title_pixels = height - die_box.height() * scale - 2 * margin_pixels
+        self.window = db.DBox(die_box.left - margin_pixels * self.pixel,
+                              die_box.bottom - margin_pixels * self.pixel,
+                              die_box.left + (width - margin_pixels) * self.pixel,
+                              die_box.bottom + (height - margin_pixels) * self.pixel)
+        self.layout = db.Layout()
+        self.layout.dbu = 0.001
+        self.top = self.layout.create_cell(cell_name)
+        self.styles = []
+
+    def layer(self, colour, number):
+        index = self.layout.layer(number, 0)
+        self.styles.append((number, colour))
+        return self.top.shapes(index)
+
+
 def save_drawing(layout, styles, png, width, height, window):
     """Render a drawn layout on white, each layer filled solid in its colour, later layers on top."""
     view = lay.LayoutView()
@@ -197,32 +224,14 @@ def floorplan_view(units_dir, png, run):
     if len(die) != 1 or len(core) != 1 or not cells or not pins:
         fail(f"{units_dir}/unit_layout.tsv lacks the die, the core, the pins or the cells")
 
-    def box_of(row):
-        return db.DBox(float(row["x1"]), float(row["y1"]), float(row["x2"]), float(row["y2"]))
-
+    box_of = row_box
     die_box = box_of(die[0])
     core_box = box_of(core[0])
 
     # Scale the die to the picture, with a legend column at the east
-    legend_pixels = 195
-    margin_pixels = 14
-    scale = (FLOORPLAN_WIDTH - legend_pixels - 2 * margin_pixels) / die_box.width()
-    pixel = 1.0 / scale
-    title_pixels = FLOORPLAN_HEIGHT - die_box.height() * scale - 2 * margin_pixels
-    window = db.DBox(die_box.left - margin_pixels * pixel,
-                     die_box.bottom - margin_pixels * pixel,
-                     die_box.left + (FLOORPLAN_WIDTH - margin_pixels) * pixel,
-                     die_box.bottom + (FLOORPLAN_HEIGHT - margin_pixels) * pixel)
-
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("floorplan")
-    styles = []
-
-    def layer(colour, number):
-        index = layout.layer(number, 0)
-        styles.append((number, colour))
-        return top.shapes(index)
+    canvas = Canvas(die_box, FLOORPLAN_WIDTH, FLOORPLAN_HEIGHT, 195, "floorplan")
+    pixel, title_pixels, window = canvas.pixel, canvas.title_pixels, canvas.window
+    layout, styles, layer = canvas.layout, canvas.styles, canvas.layer
 
     # Draw the cells unit by unit
     colour_of = {}
@@ -310,31 +319,13 @@ def flavor_view(table, png, run):
     if len(die) != 1 or not cells:
         fail(f"{table} lacks the die or the cells")
 
-    def box_of(row):
-        return db.DBox(float(row["x1"]), float(row["y1"]), float(row["x2"]), float(row["y2"]))
-
+    box_of = row_box
     die_box = box_of(die[0])
 
     # Scale the die to the picture, with a legend column at the east
-    legend_pixels = 190
-    margin_pixels = 14
-    scale = (FLAVOR_WIDTH - legend_pixels - 2 * margin_pixels) / die_box.width()
-    pixel = 1.0 / scale
-    title_pixels = FLAVOR_HEIGHT - die_box.height() * scale - 2 * margin_pixels
-    window = db.DBox(die_box.left - margin_pixels * pixel,
-                     die_box.bottom - margin_pixels * pixel,
-                     die_box.left + (FLAVOR_WIDTH - margin_pixels) * pixel,
-                     die_box.bottom + (FLAVOR_HEIGHT - margin_pixels) * pixel)
-
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("flavors")
-    styles = []
-
-    def layer(colour, number):
-        index = layout.layer(number, 0)
-        styles.append((number, colour))
-        return top.shapes(index)
+    canvas = Canvas(die_box, FLAVOR_WIDTH, FLAVOR_HEIGHT, 190, "flavors")
+    pixel, title_pixels, window = canvas.pixel, canvas.title_pixels, canvas.window
+    layout, styles, layer = canvas.layout, canvas.styles, canvas.layer
 
     # Draw the cells flavor by flavor
     # A row of cells is less than two pixels high, so neighbours share pixels. The lower flavors

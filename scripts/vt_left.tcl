@@ -2,24 +2,8 @@
 
 set started [clock seconds]
 
-proc fail {message} {
-  puts "vt_left: FAIL: $message"
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc readable {file} {
-  if {![file readable $file]} {
-    fail "cannot read $file"
-  }
-  return $file
-}
+set script_label vt_left
+source [file join [file dirname [info script]] script_setup.tcl]
 
 # Collect the files
 set mode func
