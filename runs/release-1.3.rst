@@ -118,6 +118,17 @@ windows, the same as on release 1.1's layout::
 The deck's only threshold rule forbids overlapping flavors. A swap keeps each cell's implant inside
 its own outline, so no narrow island can arise, and none of the draws found one.
 
+CI and later commits
+--------------------
+
+``.ci/run`` on a clean clone with an empty HOME gave 10 passed, 0 failed on 8d3e49f (the record's
+commit, 923 s) and on 00d7202 (892 s). Commit 00d7202 moved the failure, setting and file procedures
+that six Tcl checks repeated into ``scripts/script_setup.tcl``, and the picture frame of the two
+layout views into one class. On the same layouts, every failing case of those checks failed again with
+its own message (``make eco-leakage-failing``, ``power-split-failing``, ``endpoint-tables-failing``,
+``capture-timing-failing``, ``flavor-pictures-failing``), ``make vt-left`` wrote the same table, and
+the floorplan and flavor pictures came out byte for byte the same.
+
 Not checked
 -----------
 
