@@ -177,3 +177,14 @@ Area is the standard-cell area without macros.
      - 67,267 placed, 48,633 swapped
      - 9,258
      - :doc:`release-1.3`
+   * - release-1.3b
+     - as trial-24
+     - make signoff, clean checkout of 00d7202, exit 0; SIGNOFF PASS for both layouts; --release PASS; release-1.3's layout rebuilt unchanged
+     - +0.2 func SS (sign-off); capture +294.5 SS
+     - 0
+     - +10.7 func FF; capture +10.7 FF
+     - unchanged wires
+     - 0 deck markers beyond a stock block in 49 of 242 windows
+     - 67,267 placed, 48,633 swapped
+     - 9,258
+     - :doc:`release-1.3`

@@ -129,6 +129,26 @@ its own message (``make eco-leakage-failing``, ``power-split-failing``, ``endpoi
 ``capture-timing-failing``, ``flavor-pictures-failing``), ``make vt-left`` wrote the same table, and
 the floorplan and flavor pictures came out byte for byte the same.
 
+Run release-1.3b: the same command on the final commit
+-------------------------------------------------------
+
+``make signoff RUN_NAME=release-1.3b`` on a clean clone of 00d7202 with ``build/`` empty, which holds
+the IR map fix and the shared procedures, ended with exit status 0 after 7,750 s. Both sign-offs gave
+SIGNOFF PASS as above, every own check of both layouts passed, the base layout's IR map and tables
+were drawn in the command, and the swap list and the ECO's DEF are byte for byte those of run
+release-1.3::
+
+    SIGNOFF PASS mangrove_srch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mangrove_srch_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    slack_policy: PASS 9 tables, 149027 endpoints at or above min(base, 10.000 ps)
+    ir_result: PASS, both nets within 2.0%
+    handoff-check: PASS: every view read back
+
+``signoff run signoff/mangrove_srch_leakage.toml --release`` on that build then gave SIGNOFF PASS in
+681 s::
+
+    SIGNOFF PASS mangrove_srch_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 

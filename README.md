@@ -23,7 +23,9 @@ layout with 30 checks passed, the frozen check among them, and 4 not applicable.
 well. The project's own checks passed on both layouts, and on the new one also the recovery's slack
 policy, except that the command ended with status 2 on one report step: the base layout's IR map had
 no folder to go to, so it and the base layout's timing tables were drawn afterwards on the same build
-(fixed in c396f2c, `runs/release-1.3.rst`). Standard-cell leakage fell by 54.6% at TT and 52.6% at
+(fixed in c396f2c, `runs/release-1.3.rst`). The same command on commit 00d7202 (run release-1.3b)
+ended with status 0, rebuilt the same layout byte for byte in its DEF, and passed both sign-offs and
+`--release` again. Standard-cell leakage fell by 54.6% at TT and 52.6% at
 SS. `signoff/pending` is empty. The setup margin is thin: +0.2 ps on `core_rst_n` into the reset
 synchronizer, as in release 1.2.
 
