@@ -31,9 +31,13 @@ DRIVER_LIB_FAST = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(DRIVER_LIB_SLOW) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(DRIVER_LIB_FAST) $(MACRO_LIBS)
 
+# Core clock period in ps, from the grade's variant when make is not started from the project
+MANGROVE_CORE_PERIOD ?= $(if $(filter 1200,$(FLOW_VARIANT)),833,888)
+export MANGROVE_CORE_PERIOD
+
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
-export ABC_CLOCK_PERIOD_IN_PS = 888
+export ABC_CLOCK_PERIOD_IN_PS = $(MANGROVE_CORE_PERIOD)
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 

@@ -13,6 +13,14 @@ if {$sdc_mode ni {func shift capture flow}} {
   error "mangrove_srch.sdc: unknown mode $sdc_mode"
 }
 
+# Read the functional core period
+# Each grade gives its core period in ps (888 for 1.125 GHz, 833 for 1.2 GHz). The port budgets
+# that count from the period and the crossing and reset bounds follow it in every mode.
+if {![info exists ::env(MANGROVE_CORE_PERIOD)] || ![string is double -strict $::env(MANGROVE_CORE_PERIOD)]} {
+  error "mangrove_srch.sdc: MANGROVE_CORE_PERIOD must give the functional core period in ps"
+}
+set functional_core_period $::env(MANGROVE_CORE_PERIOD)
+
 # The tester runs both clocks at 100 MHz in scan shift and capture.
 # CAPTURE_TEST_PERIOD replaces the capture period only in the test that must see the check fail.
 if {$sdc_mode eq "shift"} {
@@ -28,7 +36,7 @@ if {$sdc_mode eq "shift"} {
   set fabric_period $core_period
   set port_share 0.40
 } else {
-  set core_period 888
+  set core_period $functional_core_period
   set fabric_period 2500
   set port_share 0.50
 }
@@ -108,10 +116,10 @@ set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 # The core reset is asynchronous at the port and enters a two-stage synchronizer, so its path is
 # bounded to one core period with no clock latency and its hold check is cut.
 # In scan shift and capture test_mode holds the synchronized reset inactive, and the pin is timed as
-# an ordinary input of the 10 ns tester clock, because its 4 ns budget leaves nothing of the 888 ps
+# an ordinary input of the 10 ns tester clock, because its 4 ns budget leaves nothing of the functional
 # bound. The flow keeps the hold check, so that its repair also covers those modes.
 if {$sdc_mode ni {shift capture}} {
-  set_max_delay 888 -ignore_clock_latency -from [get_ports core_rst_n]
+  set_max_delay $functional_core_period -ignore_clock_latency -from [get_ports core_rst_n]
 }
 if {$sdc_mode eq "func"} {
   set_false_path -hold -from [get_ports core_rst_n]
@@ -143,10 +151,10 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[7]}]
 # one clock, so the pattern generator must not capture both domains in the same cycle.
 # Every path from core_clk to fabric_clk ends in a two-stage synchronizer or on a bridge register that
 # the four-phase handshake holds stable, so it is bounded to the core period and its hold check is cut.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $functional_core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
 # Paths from fabric_clk to core_clk end in a synchronizer, or read the held address, data and write
 # registers only after the synchronized request rose, so they get the same bound and no hold check.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $functional_core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

@@ -8,6 +8,11 @@ FLOW_THREADS ?= 4
 FLOW_VARIANT ?= base
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mangrove_srch/$(FLOW_VARIANT)
 
+# Core clock period of each grade in ps: variant 1200 is the 1.2 GHz grade, the others 1.125 GHz.
+# The constraints, synthesis and every timing script read it from the environment.
+CORE_PERIOD_PS = $(if $(filter 1200,$(FLOW_VARIANT)),833,888)
+export MANGROVE_CORE_PERIOD = $(CORE_PERIOD_PS)
+
 # The platform overwrites DONT_USE_CELLS, so the full list goes on the command line. DFFHQx4 has
 # no scan twin, and the RVT cells are loaded only for the port driver of the constraints.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R

@@ -57,8 +57,8 @@ read_sdc $::env(MANGROVE_SDC)
 set_false_path -setup -from [get_ports scan_en]
 
 # Leave core_rst_n to its delay cells
-# The flow holds the pin to the functional 888 ps bound and keeps its hold check, which only scan
-# shift needs, and its estimates of both missed sign-off's by tens of ps. With the bound in place,
+# The flow holds the pin to the functional bound of one core period and keeps its hold check, which
+# only scan shift needs, and its estimates of both missed sign-off's by tens of ps. With the bound in place,
 # repair left the hold miss (-17.6 ps at SS in run close1); with the bound cut, hold repair added
 # 88 ps and broke the bound by 28.9 ps (run close4). The pin is left to the delay cells below.
 set_false_path -setup -from [get_ports core_rst_n]

@@ -1,6 +1,4 @@
-# Mangrove-SRCH sign-off settings shared by the base layout and its ECO
-include = "signoff/mangrove_srch.limits.toml"
-design = "design.json"
+# Mangrove-SRCH sign-off settings shared by both grades
 patience = 4
 
 [files]
@@ -15,15 +13,6 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["flow/mangrove_srch.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/mangrove_srch.sdc"]
 
 # Power at sign-off
 [power]

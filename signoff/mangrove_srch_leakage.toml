@@ -1,9 +1,21 @@
 # Mangrove-SRCH leakage recovery sign-off
-include = "signoff/mangrove_srch_common.toml"
+include = ["signoff/mangrove_srch.limits.toml", "signoff/mangrove_srch_common.toml"]
+design = "design.json"
 
 # The ECO's flow variant
 [vars]
 variant = "leakage"
+
+# Modes at the grade's core period (ps)
+[[mode]]
+name = "func"
+sdc = ["flow/mangrove_srch.sdc"]
+vars = { MANGROVE_CORE_PERIOD = "888" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/mangrove_srch.sdc"]
+vars = { MANGROVE_CORE_PERIOD = "888" }
 
 # Only threshold flavors change
 [frozen]
