@@ -1,176 +1,147 @@
-# Worst functional setup paths at SS
+# Worst functional paths of the routed layout
 
-# Run with openroad -no_init -exit -threads 2. WORST_ODB and WORST_SPEF name the routed database and
-# its slow parasitics, WORST_RST the table to write and WORST_RUN the run that the table names.
+# Runs under tclsh or openroad. WORST_SPEF names the SS parasitics, WORST_FF_SPEF the FF ones.
+set script_label worst_paths
+source [file join [file dirname [info script]] script_setup.tcl]
+
+set started [clock seconds]
 set project [file dirname [file dirname [file normalize [info script]]]]
-set results $project/build/flow/results/asap7/mangrove_srch/base
-set database [expr {[info exists ::env(WORST_ODB)] ? $::env(WORST_ODB) : "$results/6_final.odb"}]
-set parasitics [expr {[info exists ::env(WORST_SPEF)] ? $::env(WORST_SPEF) : "$project/build/signoff/full/parasitics/SS.spef"}]
-set table [expr {[info exists ::env(WORST_RST)] ? $::env(WORST_RST) : "$project/build/tables/worst_paths.rst"}]
-set run [expr {[info exists ::env(WORST_RUN)] ? $::env(WORST_RUN) : [file tail [file dirname [file dirname $parasitics]]]}]
-set count [expr {[info exists ::env(WORST_COUNT)] ? $::env(WORST_COUNT) : 10}]
 
-proc fail {message} {
-  puts "worst_paths: FAIL: $message"
-  exit 1
+# Collect the layout, its parasitics and the settings
+set database [readable [setting WORST_ODB $project/build/flow/results/asap7/mangrove_srch/base/6_final.odb]]
+set slow_parasitics [readable [setting WORST_SPEF $project/build/signoff/full/parasitics/SS.spef]]
+set fast_parasitics [readable [setting WORST_FF_SPEF $project/build/signoff/full/parasitics/FF.spef]]
+set patched_dir [readable [setting WORST_PATCHED_DIR $project/build/signoff/full/liberty]]
+set library_dir [readable [setting WORST_LIB_DIR [setting FLOW_HOME]/platforms/asap7/lib/NLDM]]
+readable $project/flow/mangrove_srch.sdc
+set table [setting WORST_TABLE $project/build/tables/worst_paths.txt]
+set run [setting WORST_RUN [file tail [file dirname [file dirname $slow_parasitics]]]]
+set work [setting WORST_WORK $project/build/worst_paths]
+set count [setting WORST_COUNT 10]
+if {![string is digit -strict $count] || $count < 1} {
+  fail "WORST_COUNT is $count, not a whole number of paths"
+}
+set period [setting MANGROVE_CORE_PERIOD]
+if {![string is double -strict $period]} {
+  fail "MANGROVE_CORE_PERIOD is $period, not a period in ps"
+}
+file mkdir $work
+
+# Name a file relative to the project
+proc shown {path} {
+  if {[string first $::project/ $path] == 0} {
+    return [string range $path [string length $::project/] end]
+  }
+  if {[file pathtype $path] eq "relative"} {
+    return $path
+  }
+  return [file join {*}[lrange [file split $path] end-2 end]]
 }
 
-foreach file [list $database $parasitics $project/flow/mangrove_srch.sdc] {
-  if {![file readable $file]} {
-    fail "cannot read $file"
+# Time each corner in an openroad session of its own
+# The timer keeps every Liberty corner that is read, and with the slow libraries also loaded the
+# fast corner's delays come out wrong, so one process reads one corner only.
+set sessions [list setup SS $slow_parasitics hold FF $fast_parasitics]
+foreach {check corner parasitics} $sessions {
+  puts "worst_paths: $check at $corner from [shown $database] and [shown $parasitics]"
+  set ::env(WORST_CHECK) $check
+  set ::env(WORST_CORNER) $corner
+  set ::env(WORST_COUNT) $count
+  set ::env(WORST_ROWS) $work/${check}_$corner.tsv
+  set ::env(WORST_ODB) $database
+  set ::env(WORST_SESSION_SPEF) $parasitics
+  set ::env(WORST_LIB_DIR) $library_dir
+  set ::env(WORST_PATCHED_DIR) $patched_dir
+  file delete $::env(WORST_ROWS)
+  if {[catch {exec openroad -no_init -no_splash -threads 2 -exit [file dirname [info script]]/worst_paths_session.tcl \
+      >@ stdout 2>@ stderr} message]} {
+    fail "the $check session at $corner failed: $message"
   }
 }
 
-# Units by instance path, as in the unit extents
-set units {
-  "West input register"  {u_west_in}
-  "Capture"              {u_core.u_capture u_core.u_capture_gate}
-  "Sample buffer"        {u_core.u_sample_buffer}
-  "Window"               {u_core.u_window u_core.u_window_gate}
-  "Lanes"                {u_core.g_lane u_core.u_lane_gate}
-  "Accumulate"           {u_core.u_accumulate_0 u_core.u_accumulate_1 u_core.u_accumulate_2 u_core.u_accumulate_3}
-  "Register file"        {u_core.u_bank_0 u_core.u_bank_1 u_core.u_bank_2 u_core.u_bank_3 u_core.g_file_gate}
-  "Sequencer"            {u_core.u_sequencer u_start_check}
-  "Peak sorter"          {u_core.u_peak_sorter}
-  "Result buffer"        {u_core.u_result_buffer}
-  "Searcher top"         {u_core}
-  "Fingers"              {u_fingers.g_finger}
-  "Combiner"             {u_fingers.u_combiner u_fingers}
-  "AHB slave"            {u_ahb}
-  "Bridge"               {u_bridge_fabric u_bridge_core u_request_sync u_acknowledge_sync}
-  "Core registers"       {u_core_regs}
-  "Fabric status"        {u_fabric_status u_status_sync u_core_reset_status_sync}
-  "Reset synchronizers"  {u_core_reset_sync u_fabric_reset_sync fabric_rst_n_q}
-}
-foreach {label keys} $units {
-  foreach key $keys {
-    set unit_of_key($key) $label
+# Read the rows of both sessions
+set header {slack_ps depth rvt lvt slvt check start_unit end_unit start end}
+foreach {check corner parasitics} $sessions {
+  set file [readable $work/${check}_$corner.tsv]
+  set handle [open $file]
+  set lines [split [string trimright [read $handle] \n] \n]
+  close $handle
+  if {[lindex $lines 0] ne [join $header \t]} {
+    fail "$file does not begin with the header of the rows"
+  }
+  set rows($check) {}
+  set ends {}
+  set previous -inf
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [split $line \t]
+    lassign $fields slack depth rvt lvt slvt
+    if {[llength $fields] != [llength $header] || ![string is double -strict $slack]
+        || ![string is digit -strict $depth] || ![string is digit -strict $rvt]
+        || ![string is digit -strict $lvt] || ![string is digit -strict $slvt]} {
+      fail "unparsed line $number of $file: $line"
+    }
+    if {$rvt + $lvt + $slvt - $depth ni {0 1}} {
+      fail "line $number of $file counts $depth logic cells but [expr {$rvt + $lvt + $slvt}] flavors"
+    }
+    if {$slack < $previous} {
+      fail "line $number of $file is out of slack order"
+    }
+    set previous $slack
+    set finish [lindex $fields end]
+    if {[dict exists $ends $finish]} {
+      fail "$file names the endpoint $finish twice"
+    }
+    dict set ends $finish 1
+    lappend rows($check) [lreplace $fields 0 0 [format %.1f $slack]]
+  }
+  if {[llength $rows($check)] != $count} {
+    fail "$file holds [llength $rows($check)] $check paths, not $count"
   }
 }
 
-proc unit_of {pin} {
-  if {[$pin is_top_level_port]} {
-    return "port"
+# Format one list as columns
+proc list_lines {rows} {
+  set head {"Slack (ps)" Depth RVT LVT SLVT Check "Start unit" "End unit" "Start point" "End point"}
+  set widths {}
+  foreach column $head {
+    lappend widths [string length $column]
   }
-  set name [get_full_name [$pin instance]]
-  set path [regsub -all {\[[^]]*\]} [string map {\\ {}} $name] {}]
-  set parts [split $path .]
-  foreach depth {2 1} {
-    if {[llength $parts] > $depth} {
-      set key [join [lrange $parts 0 [expr {$depth - 1}]] .]
-      if {[info exists ::unit_of_key($key)]} {
-        return $::unit_of_key($key)
-      }
+  foreach row $rows {
+    set index 0
+    foreach field $row {
+      lset widths $index [expr {max([lindex $widths $index], [string length $field])}]
+      incr index
     }
   }
-  set key [regsub {\$.*} $path {}]
-  if {[info exists ::unit_of_key($key)]} {
-    return $::unit_of_key($key)
-  }
-  return "unnamed"
-}
-
-proc point_name {pin} {
-  if {[$pin is_top_level_port]} {
-    return [get_full_name $pin]
-  }
-  return [get_full_name [$pin instance]]
-}
-
-# Read the slow libraries
-# All three flavors, since the leakage recovery swaps cells to RVT, and the SRAM macros.
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {R L SL} {
-  lappend libraries asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
-    asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib \
-    asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
-}
-lappend libraries fakeram_256x64.lib fakeram7_64x28.lib
-puts "worst_paths: reading [llength $libraries] SS libraries"
-suppress_message STA 1212
-foreach library $libraries {
-  read_liberty $library_dir/$library
-}
-
-# Read the routed layout and its parasitics
-puts "worst_paths: reading $database"
-read_db $database
-puts "worst_paths: reading $parasitics"
-if {[catch {read_spef $parasitics} message]} {
-  fail "cannot read $parasitics: $message"
-}
-
-# Constrain the functional mode
-# The constraints measure the mean clock arrival on the built tree, so the parasitics go in first.
-# They are read again afterwards, because the timer keeps the nets' reduced models from that
-# measurement and would otherwise miss the port loads set later.
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-source $project/flow/mangrove_srch.sdc
-if {[catch {read_spef $parasitics} message]} {
-  fail "cannot read $parasitics: $message"
-}
-foreach clock [all_clocks] {
-  set_propagated_clock $clock
-}
-set_operating_conditions -analysis_type on_chip_variation
-
-# Check that the parasitics cover the layout
-source [file dirname [info script]]/parasitic_coverage.tcl
-check_parasitic_coverage worst_paths $parasitics
-
-# Find the worst path to each endpoint
-set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count $count -endpoint_path_count 1]
-if {[llength $ends] < $count} {
-  fail "found only [llength $ends] setup paths, expected $count"
-}
-set rows {}
-foreach end [lrange $ends 0 [expr {$count - 1}]] {
-  set start [get_property $end startpoint]
-  set finish [$end pin]
-  set pins [lreverse [[$end path] pins]]
-  set first [lsearch -exact $pins $start]
-  if {$first < 0} {
-    fail "the path to [get_full_name $finish] does not pass its startpoint [get_full_name $start]"
-  }
-
-  # Count the cells between the launching and the capturing pin
-  set cells {}
-  foreach pin [lrange $pins [expr {$first + 1}] end-1] {
-    if {![$pin is_top_level_port]} {
-      dict set cells [get_full_name [$pin instance]] 1
+  set lines {}
+  foreach row [list $head {*}$rows] {
+    set cells {}
+    foreach field [lrange $row 0 end-1] width [lrange $widths 0 end-1] align {r r r r r l l l l} {
+      lappend cells [format [expr {$align eq "r" ? "%${width}s" : "%-${width}s"}] $field]
     }
+    lappend lines "[join $cells {  }]  [lindex $row end]"
   }
-  set group [expr {[$end is_path_delay] ? "max_delay" : [get_full_name [$end target_clk]]}]
-  lappend rows [list [format %.1f [expr {[$end slack] * 1e12}]] [point_name $start] \
-    [point_name $finish] [dict size $cells] [unit_of $start] [unit_of $finish] $group]
+  return $lines
 }
 
-# Print the table
-set columns {"Slack (ps)" "Startpoint" "Endpoint" "Cells" "Start unit" "End unit" "Check"}
-puts [format "%10s  %-11s %-6s %-20s %-20s  %s -> %s" slack check cells "start unit" "end unit" startpoint endpoint]
-foreach row $rows {
-  lassign $row slack start finish depth start_unit end_unit group
-  puts [format "%10s  %-11s %-6d %-20s %-20s  %s -> %s" $slack $group $depth $start_unit $end_unit $start $finish]
-}
-
-# Write the reStructuredText table
+# Write the excerpt
+set lines [list \
+  "Generated by scripts/worst_paths.tcl from run $run, layout [shown $database],\
+    parasitics [shown $slow_parasitics] and [shown $fast_parasitics], functional mode, core period $period ps." \
+  "One path per endpoint, the worst. Depth counts the combinational cells of the data path. RVT, LVT and\
+    SLVT count those cells and the launching register by threshold flavor." \
+  "" \
+  "Setup at SS, the $count worst endpoints" \
+  {*}[list_lines $rows(setup)] \
+  "" \
+  "Hold at FF, the $count worst endpoints" \
+  {*}[list_lines $rows(hold)]]
 file mkdir [file dirname $table]
-set out [open $table w]
-puts $out ".. Generated by scripts/worst_paths.tcl from [file tail $database] and [file tail $parasitics] of run $run."
-puts $out ""
-puts $out ".. list-table:: The $count worst setup paths in functional mode at SS, run $run"
-puts $out "   :header-rows: 1"
-puts $out ""
-puts $out "   * - [join $columns "\n     - "]"
-foreach row $rows {
-  lassign $row slack start finish depth start_unit end_unit group
-  puts $out "   * - $slack"
-  foreach cell [list $start $finish] {
-    puts $out "     - ``$cell``"
-  }
-  puts $out "     - $depth\n     - $start_unit\n     - $end_unit\n     - $group"
-}
-close $out
-puts "worst_paths: wrote $table"
+set handle [open $table.partial w]
+puts $handle [join $lines \n]
+close $handle
+file rename -force $table.partial $table
+puts [join $lines \n]
+puts "worst_paths: wrote $table in [expr {[clock seconds] - $started}] s"
