@@ -12,13 +12,15 @@ include flow/handoff.mk
 include flow/eco_leakage.mk
 include scripts/vt_left.mk
 include scripts/cell_flavors.mk
+include flow/grade_1200.mk
+include scripts/bench_period.mk
 
 PLACED := $(FLOW_RESULTS)/3_3_place_gp.odb
 RUN_NAME ?= signoff
 PYTHON_EXE ?= python3
 
-.PHONY: ci bench mutants coverage revisit place early check-floorplan rf-slack signoff base-checks ir-map tables \
-  drc-draws clean eco-signoff eco-checks
+.PHONY: ci bench mutants coverage revisit place early check-floorplan place-grades rf-slack signoff base-signoff \
+  base-checks ir-map tables drc-draws clean eco-signoff eco-signoff-run eco-checks place-grades-failing worst-paths-failing
 
 # Function: lock, design description and the twelve bench runs
 bench:
@@ -49,19 +51,43 @@ check-floorplan: flow-check-floorplan
 # Worst setup slack of each register-file port
 rf-slack: flow-rf-slack
 
-# Layout through GDS, then every sign-off check and the project's own checks on the routed layout,
-# scan capture timing among them, and the equivalence proofs of the mutants that change no output;
-# then the leakage recovery ECO on that layout with its own sign-off and checks. The base layout's
-# checks run beside the ECO, with their log in build/base_checks.log.
+# Both grades: the base layout through GDS, then every sign-off check and the project's own checks on
+# the routed layout, scan capture timing among them, and the equivalence proofs of the mutants that
+# change no output; then the leakage recovery ECO on that layout with its own sign-off and checks.
+# The base layout's checks run beside the ECO, with their log in build/base_checks.log. The 1.2 GHz
+# grade's flow runs from the start beside the base flow, with its log in build/grade_flow.log. Its
+# sign-off reads the base layout's final database for the pins and outline, so it starts once both
+# flows are done and runs beside the ECO, with its checks, logged in build/grade_checks.log.
+# Keep every tool command out of this recipe and of eco-signoff: make -n runs each line that calls
+# make, and would run a sign-off on such a line too.
 signoff: FLOW_THREADS = 8
-signoff: flow-gds check-floorplan
+signoff:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 || status=1; \
-	$(MAKE) base-checks >build/base_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) eco-signoff || status=1; \
-	wait $$checks || status=1; \
-	cat build/base_checks.log; \
+	mkdir -p build; \
+	$(MAKE) grade-flow >build/grade_flow.log 2>&1 & grade=$$!; \
+	if $(MAKE) flow-gds check-floorplan FLOW_THREADS=$(FLOW_THREADS); then \
+	  $(MAKE) base-signoff || status=1; \
+	  $(MAKE) base-checks >build/base_checks.log 2>&1 & checks=$$!; \
+	  if wait $$grade; then \
+	    $(MAKE) grade-signoff grade-checks >build/grade_checks.log 2>&1 & grade=$$!; \
+	  else \
+	    echo "signoff: FAIL: the 1.2 GHz grade's flow stopped, see build/grade_flow.log" >build/grade_checks.log; \
+	    status=1; \
+	  fi; \
+	  $(MAKE) eco-signoff || status=1; \
+	  wait $$checks || status=1; \
+	  cat build/base_checks.log; \
+	else \
+	  status=1; \
+	fi; \
+	wait $$grade || status=1; \
+	tail -n 200 build/grade_flow.log; \
+	cat build/grade_checks.log; \
 	exit $$status
+
+# Full sign-off of the base layout
+base-signoff:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8
 
 # The project's own checks on the base layout, after its sign-off
 base-checks:
@@ -78,9 +104,12 @@ base-checks:
 ECO_SIGNOFF_CONFIG := signoff/mangrove_srch_leakage.toml
 eco-signoff: eco-leakage
 	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/leakage -j 8 || status=1; \
+	$(MAKE) eco-signoff-run || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
+
+eco-signoff-run:
+	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/leakage -j 8
 
 # Slack policy against the base layout, power split of both layouts, scan shift, SLVT share, capture
 # timing, register-file port slack, the cells left at LVT and SLVT, the IR drop map, timing tables and the hand-off views with their
@@ -115,16 +144,33 @@ eco-checks:
 # TABLES_SIGNOFF and TABLES_OUT select another full run and folder, FLOW_VARIANT its layout.
 TABLES_SIGNOFF ?= build/signoff/full
 TABLES_OUT ?= build/tables
+# One clock query of the endpoint cells: $(1) mode
+tables_clocks = CLOCKS_MODE=$(1) CLOCKS_CORNER=SS CLOCKS_ODB=$(FLOW_RESULTS)/6_final.odb \
+  CLOCKS_SPEF=$(TABLES_SIGNOFF)/parasitics/SS.spef CLOCKS_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+  CLOCKS_PATCHED_DIR=$(TABLES_SIGNOFF)/liberty CLOCKS_TABLE=$(TABLES_OUT)/endpoint_clocks_$(1).tsv \
+  openroad -no_init -no_splash -threads 2 -exit scripts/endpoint_clocks.tcl
 tables:
 	mkdir -p $(TABLES_OUT)
-	$(PYTHON_EXE) scripts/timing_table.py $(TABLES_SIGNOFF) --rst $(TABLES_OUT)/timing.rst --run $(RUN_NAME)
+	$(call tables_clocks,func)
+	$(call tables_clocks,shift)
+	$(PYTHON_EXE) scripts/timing_table.py $(TABLES_SIGNOFF) --clocks $(TABLES_OUT)/endpoint_clocks_func.tsv \
+	  $(TABLES_OUT)/endpoint_clocks_shift.tsv --rst $(TABLES_OUT)/timing.rst --run $(RUN_NAME) \
+	  $(if $(TABLES_PAGE),--update $(TABLES_PAGE))
 	WORST_ODB=$(FLOW_RESULTS)/6_final.odb WORST_SPEF=$(TABLES_SIGNOFF)/parasitics/SS.spef \
-	  WORST_RST=$(TABLES_OUT)/worst_paths.rst WORST_RUN=$(RUN_NAME) openroad -no_init -no_splash -threads 2 -exit scripts/worst_paths.tcl
+	  WORST_FF_SPEF=$(TABLES_SIGNOFF)/parasitics/FF.spef WORST_PATCHED_DIR=$(TABLES_SIGNOFF)/liberty \
+	  WORST_TABLE=$(TABLES_OUT)/worst_paths.txt WORST_WORK=$(TABLES_OUT)/worst_paths WORST_RUN=$(RUN_NAME) \
+	  tclsh scripts/worst_paths.tcl
+
+# Bad inputs that the worst path excerpt must refuse
+worst-paths-failing:
+	WORST_CASES_WORK=$(CURDIR)/build/worst_paths/cases tests/cases/worst_paths_cases.sh
 
 # DRC on further window draws of the routed layout, after a full sign-off
 # Each seed draws other windows, and the coverage script maps those that the draws reach together.
 # DRC_CONFIG, DRC_FULL and DRC_PREFIX select another layout's configuration, full run and folders
-# (the ECO's: signoff/mangrove_srch_leakage.toml, build/signoff/leakage, build/signoff/leakage-drc-seed).
+# (the ECO's: signoff/mangrove_srch_leakage.toml, build/signoff/leakage, build/signoff/leakage-drc-seed;
+# the 1.2 GHz grade's: signoff/mangrove_srch_1200.toml, build/signoff/grade1200,
+# build/signoff/grade1200-drc-seed).
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
 DRC_CONFIG ?= $(SIGNOFF_CONFIG)
 DRC_FULL ?= build/signoff/full
@@ -142,7 +188,37 @@ drc-draws:
 	exit $$status
 
 # Everything that continuous integration runs
-ci: bench coverage revisit mutants place early check-floorplan xcheck scan-shift vt-share
+ci: bench coverage revisit mutants place-grades xcheck scan-shift vt-share
+
+# Placement, early sign-off and floorplan check of both grades side by side, 4 threads each
+# Each grade's log is printed once both have finished. PLACE_MAKEFILE and PLACE_LOGS name another
+# makefile with the same steps and another log folder.
+PLACE_MAKEFILE ?= Makefile
+PLACE_LOGS ?= build
+place-grades:
+	status=0; \
+	mkdir -p $(PLACE_LOGS); \
+	$(MAKE) -f $(PLACE_MAKEFILE) place early check-floorplan FLOW_THREADS=4 >$(PLACE_LOGS)/place_base.log 2>&1 & base=$$!; \
+	$(MAKE) -f $(PLACE_MAKEFILE) grade-early grade-check-floorplan FLOW_THREADS=4 >$(PLACE_LOGS)/place_1200.log 2>&1 & \
+	grade=$$!; \
+	wait $$base; base_status=$$?; \
+	wait $$grade; grade_status=$$?; \
+	cat $(PLACE_LOGS)/place_base.log $(PLACE_LOGS)/place_1200.log; \
+	test $$base_status -eq 0 || { status=1; echo "place-grades: FAIL: the base grade's steps failed, see $(PLACE_LOGS)/place_base.log"; }; \
+	test $$grade_status -eq 0 || { status=1; echo "place-grades: FAIL: the 1.2 GHz grade's steps failed, see $(PLACE_LOGS)/place_1200.log"; }; \
+	exit $$status
+
+# The same on stand-in steps of which the grade's fail, which must fail after both logs are printed
+place-grades-failing:
+	mkdir -p build/place_grades_failing
+	$(MAKE) --no-print-directory place-grades PLACE_MAKEFILE=tests/cases/place_grades_one_failing.mk \
+	  PLACE_LOGS=build/place_grades_failing >build/place_grades_failing/make.log 2>&1; status=$$?; \
+	  cat build/place_grades_failing/make.log; \
+	  test $$status -ne 0 \
+	  && grep -q "^place-grades: FAIL: the 1.2 GHz grade's steps failed" build/place_grades_failing/make.log \
+	  && ! grep -q "^place-grades: FAIL: the base grade" build/place_grades_failing/make.log \
+	  && grep -q '^check-floorplan: base step done' build/place_grades_failing/make.log
+	@echo "place-grades-failing: place-grades failed on the failing grade with both logs printed, as it must"
 
 clean:
 	rm -rf build/flow build/signoff build/own build/tables build/revisit build/capture build/handoff build/ir_peak build/formal

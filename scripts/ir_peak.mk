@@ -5,6 +5,12 @@
 # folder and IR_RUN the run in the logs.
 IR_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 IR_RESULTS ?= $(or $(FLOW_RESULTS),$(IR_PROJECT)/build/flow/results/asap7/mangrove_srch/base)
+
+# The workload runs at the core period that flow/orfs.mk exports. Run alone, this file takes the
+# period from the results folder's variant, as orfs.mk does.
+MANGROVE_CORE_PERIOD ?= $(if $(filter 1200,$(notdir $(IR_RESULTS))),833,888)
+export MANGROVE_CORE_PERIOD
+
 IR_WORK ?= $(IR_PROJECT)/build/ir_peak
 IR_RUN ?= ir-peak
 IR_THREADS ?= 4

@@ -42,8 +42,10 @@ scan-shift-swap:
 	@echo "scan-shift-swap: the scan shift check failed on the swapped stages, as it must"
 
 # Four-state RTL run with no unknown control output after reset
+# XCHECK_RTL names another RTL folder, such as a grade's patched copy.
+XCHECK_RTL ?= $(OWN_PROJECT)/rtl
 xcheck:
-	XCHECK_WORK=$(OWN_WORK)/xcheck $(OWN_PROJECT)/scripts/xcheck.sh $(OWN_PROJECT)/rtl
+	XCHECK_WORK=$(OWN_WORK)/xcheck $(OWN_PROJECT)/scripts/xcheck.sh $(XCHECK_RTL)
 
 # The same on a copy of the RTL without the interrupt status reset, which must fail
 xcheck-no-reset:
