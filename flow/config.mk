@@ -9,7 +9,15 @@ export DESIGN_NICKNAME = mangrove_srch
 export PLATFORM = asap7
 
 # Design sources
+# The 1.2 GHz grade builds a patched copy of the RTL (eco/grade_1200.patch, make grade-rtl).
+ifeq ($(FLOW_VARIANT),1200)
+RTL_DIR ?= $(PROJECT_DIR)/build/grade_1200_rtl/rtl
+else
 RTL_DIR ?= $(PROJECT_DIR)/rtl
+endif
+ifeq ($(strip $(wildcard $(RTL_DIR)/*.sv)),)
+$(error no RTL in $(RTL_DIR); make grade-rtl builds the 1.2 GHz grade's copy)
+endif
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 export SDC_FILE = $(FLOW_DIR)/mangrove_srch.sdc
 export MANGROVE_SDC = $(FLOW_DIR)/mangrove_srch.sdc
@@ -77,6 +85,20 @@ export SETUP_SLACK_MARGIN = 0
 # BUFx2 gives about 25 ps there and an SLVT one about 18.
 export RESET_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 export RESET_PORT_CELL = BUFx12f_ASAP7_75t_SL
+
+# The 1.2 GHz grade
+# The reset synchronizer is clocked about 30 ps ahead of the mean register clock at SS
+# (flow/reset_entry.tcl), which leaves room for one delay cell instead of two. Synthesis maps for
+# 750 ps, because at 833 ps ABC built the finger pair sums as ripple-carry chains of MAJ cells,
+# already all SLVT, that missed by 20 ps after global route (run 1200-trial). Repair aims 10 ps
+# above zero, since the trial lost 30 ps of setup from the clock tree to global route.
+ifeq ($(FLOW_VARIANT),1200)
+export RESET_CLOCK_EARLY_PS = 30
+export RESET_CLOCK_BUFFERS = BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L
+export RESET_DELAY_CELLS = BUFx2_ASAP7_75t_SL
+export ABC_CLOCK_PERIOD_IN_PS = 750
+export SETUP_SLACK_MARGIN = 10
+endif
 
 # Repair slew to 20% below the Liberty limit. One 80-load net ended at 330 ps against 320 ps after
 # detailed routing in run close4, and at 329 ps with a 10% margin in the first release attempt: the

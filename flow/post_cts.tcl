@@ -64,6 +64,11 @@ set_false_path -setup -from [get_ports scan_en]
 set_false_path -setup -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
+# Clock the reset entry from an early branch
+if {[info exists ::env(RESET_CLOCK_EARLY_PS)]} {
+  source $::env(MANGROVE_FLOW)/reset_entry.tcl
+}
+
 # Give the SRAM inputs more hold margin
 # Routing cost the SRAM inputs up to 14.6 ps of hold from the flow's repair to sign-off (run
 # route-24, repaired to 20 ps and signed off at +5.4 ps). In the flow only, their clock pins get

@@ -188,3 +188,14 @@ Area is the standard-cell area without macros.
      - 67,267 placed, 48,633 swapped
      - 9,258
      - :doc:`release-1.3`
+   * - 1200-trial
+     - as trial-24, core period 833 ps
+     - global route of the 1.2 GHz grade
+     - -18.3 flow (two corners), -20.1 func SS own session; core_rst_n -65.9
+     - -53.8 flow
+     - +15.0 flow; 0 misses at FF in func and shift; core_rst_n shift FF +19.0
+     - 0
+     - not routed
+     - 68,716 after global route
+     - 12,437
+     - :doc:`1200-trial`
