@@ -4,7 +4,7 @@ Mangrove-SRCH design review
 The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases
 through it and kept only faults that they could show. Rows R1 to R11 are their findings. Rows R12 to R16
 are cases from a second reading of the plan against the requirements, and rows R17 and R18 are faults
-found during implementation. Every fix is part of the specification, and the last column names the
+found during implementation. Rows S1 to S3 were found in building the 1.2 GHz speed grade. Every fix is part of the specification, and the last column names the
 testbench run or layout check that shows it.
 
 .. list-table::
@@ -154,3 +154,41 @@ testbench run or layout check that shows it.
        any change of the synchronized toggle, and ignores changes while it sees the core in reset, so no
        pulse width is assumed.
      - errors (back-to-back starts), reset_random
+   * - S1
+     - At 833 ps the reset entry fails and the usual levers do not close it. ``core_rst_n`` had
+       +0.2 ps of setup at 888 ps and has about -27 ps at 833 ps. The port buffer and the two delay
+       cells in front of the synchronizer are sized by the shift hold check at FF, which takes the
+       input at the mean clock arrival with a minimum delay of 0. The functional bound is a
+       ``set_max_delay -ignore_clock_latency``, so neither placement nor cell flavor gains the
+       27 ps.
+     - high
+     - Both synchronizer stages are placed beside the port buffer and clocked from an early branch of
+       the register tree, about 30 ps ahead of the mean arrival at SS and inside the port-register
+       skew bound of 41.7 ps. Shift hold then passes with one delay cell instead of two, and the
+       functional bound does not see the capture clock (``flow/reset_entry.tcl``).
+     - runs 1200-trial and 1200-a and every later run of the grade record the shift hold slack of
+       ``core_rst_n`` at FF beside its func setup slack at SS, and the grade's sign-off passes both
+   * - S2
+     - At 0.833 ns three core cycles last 2.499 ns against a fabric cycle of 2.5 ns, so the crossing
+       phase of the testbench moves by 1 ps per fabric cycle. The runs that reset in every cycle and
+       access after a reset then meet almost a single phase.
+     - medium
+     - The locked bench also runs with ``+period_ns=0.820``. The phase then moves by 40 ps per fabric
+       cycle and passes through every phase in about 21 fabric cycles.
+     - the grade's sign-off bench at 0.833 ns, and ``make bench-period BENCH_PERIOD_NS=0.820`` in
+       ``make signoff``, both passing
+   * - S3
+     - Found by the bench runs of S2. With the frozen RTL at 0.820 ns the errors run failed, because a
+       core-domain register write ended after 4 wait states at some clock phases where the interface
+       gives 5 (``write 0x010 took 4 wait states, specified 5 to 5``). The run failed at 0.815, 0.820
+       and 0.828 ns. It passed at 0.825 ns and from 0.830 to 0.888 ns only because of the phases that
+       those runs visited, so with truly asynchronous clocks at 1.2 GHz an access can end after 4.
+     - high
+     - The grade is built from the frozen RTL with ``eco/grade_1200.patch``. The fabric side of the
+       bridge accepts the acknowledge only after its request has been up for three fabric cycles,
+       which a 2-bit count tracks, so a core-domain access keeps its 5 wait states at every phase. At 888 ps the count never
+       binds.
+     - the locked bench at 0.815, 0.820, 0.833 and 0.888 ns on the patched RTL,
+       ``make grade-mutants`` (five mutants of the patch, all caught, one of them only at 0.888 ns),
+       the four-state run on the patched RTL, and the grade's sign-off (equivalence, RTL checks, bench
+       and mutants on the patched design)

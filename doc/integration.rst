@@ -99,6 +99,54 @@ every figure that rests on their timing or power, including the block's power an
 estimate. The kit's simulation model of ``fakeram_256x64`` ORs a write into the old word and that of
 ``fakeram7_64x28`` is an empty stub, so simulate the block with the project's own models in ``sim/``.
 
+Speed grades
+------------
+
+Mangrove-SRCH comes in two speed grades, with ``core_clk`` at 1.125 GHz (0.888 ns) or at 1.2 GHz
+(0.833 ns) and ``fabric_clk`` at 400 MHz in both. These notes describe the 1.125 GHz grade, and this
+section gives what differs for the 1.2 GHz grade. The 1.2 GHz grade is a drop-in for the same place on
+the chip. It has the outline, ports, pin shapes and pin order of the 1.125 GHz layout, and its
+sign-off fails if any of them differ from that layout's routed database.
+
+``make signoff`` builds the 1.2 GHz grade's views in ``build/handoff_1200/views`` among the grade's
+checks (``make handoff handoff-check FLOW_VARIANT=1200 HANDOFF_WORK=build/handoff_1200``). The
+1.125 GHz grade's views are those of release 1.3 in ``build/handoff_leakage/views``. Both sets have
+the same file names and the same cell name, ``mangrove_srch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - 1.125 GHz grade
+     - 1.2 GHz grade
+   * - Hand-off views
+     - ``build/handoff_leakage/views``
+     - ``build/handoff_1200/views``
+   * - ``core_clk`` in func
+     - 0.888 ns
+     - 0.833 ns
+   * - Delay of ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[6:0]`` and ``scan_out[6:0]``
+       in func
+     - 444 ps
+     - 416.5 ps
+   * - Bound on ``core_rst_n`` to the synchronizer in func
+     - 888 ps
+     - 833 ps
+   * - Macro power assumed by the IR check, ``fakeram_256x64`` and ``fakeram7_64x28``
+     - 2.0 and 0.5 mW
+     - 2.134 and 0.534 mW
+   * - Threshold flavors of the standard cells
+     - RVT, LVT and SLVT
+     - LVT and SLVT
+
+The other port delays of Port constraints hold for both grades. The bridge gives the same wait states
+in both (*Mangrove-SRCH interface*, section AHB-Lite slave), so your bus master sees no difference.
+Each grade has its own layout and clock tree, so the clock insertion delays, the mean clock arrivals
+from which the port delays count, the timing models and the scan chain listing differ. Read them from
+the views of the grade that you integrate, and time its pins with its own SDC files, which carry its
+core period.
+
 Pins
 ----
 

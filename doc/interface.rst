@@ -136,8 +136,10 @@ response with no wait state. Only word transfers are accepted (``ahb_hsize`` = 2
 
 An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and the second with it high, and
 ``ahb_hresp`` high in both. Wait states below are the data-phase cycles before the response, with
-``ahb_hreadyout`` low and ``ahb_hresp`` low. The counts that depend on the crossing hold at the nominal
-clocks (0.888 ns and 2.5 ns). Where two counts are given, the phase of the clocks decides between them.
+``ahb_hreadyout`` low and ``ahb_hresp`` low. The counts that depend on the crossing hold for both speed
+grades, with ``core_clk`` at 1.125 GHz or 1.2 GHz and ``fabric_clk`` at 400 MHz. The 1.2 GHz grade
+reaches the same counts because its bridge accepts the acknowledge only after the request has been up
+for three fabric cycles. Where two counts are given, the phase of the clocks decides between them.
 
 .. list-table::
    :header-rows: 1

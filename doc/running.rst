@@ -30,9 +30,9 @@ Bench and continuous integration
      - What it does
    * - ``make ci``
      - The test command, which ``.ci/run`` runs step by step: lock, design and the twelve bench runs,
-       coverage, the revisit covers, mutants, the flow through global placement, early sign-off on
-       the placed database, the floorplan and scan check, the four-state run, the scan shift and the
-       SLVT share. It takes about 15 minutes on 8 cores.
+       coverage, the revisit covers, mutants, the flow through global placement with early sign-off
+       and the floorplan and scan check for both grades (``make place-grades``), the four-state run,
+       the scan shift and the SLVT share. It takes about 15 minutes on 8 cores.
    * - ``make bench``
      - ``signoff run --only lock,design,bench``
    * - ``make coverage``
@@ -76,9 +76,11 @@ Full sign-off
 on it with ``signoff/mangrove_srch.toml``. The project's own checks of the routed layout, the capture
 timing, the mutant proofs, the timing tables and the hand-off views with their read-back follow.
 Beside them it runs the leakage recovery on that layout (``make eco-signoff``), with its own sign-off
-and checks. The whole command takes about two hours. Only a SIGNOFF PASS counts as signed off, and
-the command ends with a non-zero status when any step fails. The log of the base layout's checks is
-``build/base_checks.log``.
+and checks. The 1.2 GHz grade's flow runs from synthesis beside the base flow, and its sign-off and
+checks run beside the recovery once both flows are done. The whole command takes about two hours.
+Only a SIGNOFF PASS counts as signed off, and the command ends with a non-zero status when any step
+fails. The log of the base layout's checks is ``build/base_checks.log``, and the 1.2 GHz grade's logs
+are ``build/grade_flow.log`` and ``build/grade_checks.log``.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +94,9 @@ the command ends with a non-zero status when any step fails. The log of the base
      - After ``make signoff``, the DRC deck on twelve further window draws (``--seed 1`` to ``12``,
        about 40 minutes on 14 cores), and the map of the windows covered. For the layout of the
        leakage recovery set ``DRC_CONFIG=signoff/mangrove_srch_leakage.toml
-       DRC_FULL=build/signoff/leakage DRC_PREFIX=build/signoff/leakage-drc-seed``.
+       DRC_FULL=build/signoff/leakage DRC_PREFIX=build/signoff/leakage-drc-seed``, and for the
+       1.2 GHz grade ``DRC_CONFIG=signoff/mangrove_srch_1200.toml DRC_FULL=build/signoff/grade1200
+       DRC_PREFIX=build/signoff/grade1200-drc-seed``.
    * - ``make clean``
      - Removes the flow, sign-off and check results from ``build/``
 
@@ -164,6 +168,55 @@ Leakage recovery
    * - ``make flavor-pictures``
      - The standard cells by threshold flavor, for the base layout and the recovery's, in ``runs/``
 
+1.2 GHz speed grade
+-------------------
+
+The 1.2 GHz grade is flow variant 1200, built from a copy of the RTL with ``eco/grade_1200.patch``
+applied. Each ``grade-`` target below writes that copy first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Command
+     - What it does
+   * - ``make grade-rtl``
+     - Copies ``rtl/`` with the patch applied to ``build/grade_1200_rtl/rtl``. It writes only the files
+       whose content changes, so that an unchanged copy starts no new synthesis, and removes files
+       that ``rtl/`` no longer has. A patch that needs an offset or fuzz fails and leaves the copy as
+       it was.
+   * - ``make grade-flow``
+     - The grade's layout from synthesis through GDS, with 6 threads
+   * - ``make grade-place``
+     - Synthesis through global placement of the grade
+   * - ``make grade-early``
+     - ``make grade-place``, then ``signoff run --early`` on the placed database, in
+       ``build/signoff/early_1200``
+   * - ``make grade-check-floorplan``
+     - The floorplan and scan check on the grade's placed database
+   * - ``make place-grades``
+     - ``make place early check-floorplan`` and ``make grade-early grade-check-floorplan`` side by
+       side, 4 threads each. Both logs are printed when both have finished, and the target fails if
+       either grade's steps fail.
+   * - ``make grade-signoff``
+     - After ``make grade-flow`` and the base flow, the full sign-off of the grade with
+       ``signoff/mangrove_srch_1200.toml``, in ``build/signoff/grade1200``. Its frozen check compares
+       the ports, pins, pin order and outline with the base layout.
+   * - ``make grade-checks``
+     - After ``make grade-signoff``, the floorplan and scan check, scan shift, SLVT share, capture
+       timing, register-file port slack, the IR map and timing tables (``build/tables_1200``), the
+       hand-off views and their read-back (``build/handoff_1200``), the power split, the four-state
+       run on the patched RTL, the locked bench at 0.820 ns and ``make grade-mutants``. The drop at
+       peak activity with the scaled macro power runs beside them, logged in
+       ``build/ir_peak_1200.log``.
+   * - ``make grade-mutants``
+     - The bench on each mutant of the patched bridge in ``tests/cases/grade_1200_mutants``, at
+       0.820 ns and then at 0.888 ns. It fails when a mutant survives both or does not build.
+   * - ``make bench-period``
+     - Every run of the locked bench with ``core_clk`` at ``BENCH_PERIOD_NS`` (0.820 by default), built
+       with Verilator, with the symbol latency and the workload's hypotheses per cycle checked.
+       ``BENCH_DESIGN`` selects the design description and ``BENCH_WORK`` the build folder.
+
 Reports and hand-off
 --------------------
 
@@ -199,7 +252,8 @@ Checks on bad inputs
 --------------------
 
 Each check that the project writes is run on bad inputs, and each of these runs must fail. The
-targets below pass only when the check fails on every one of its cases.
+targets below pass only when the check fails on every one of its cases, and ``make grade-rtl-dates``
+only when the copy changes exactly where its source did.
 
 .. list-table::
    :header-rows: 1
@@ -241,9 +295,28 @@ targets below pass only when the check fails on every one of its cases.
        sign-off's
    * - ``make mutant-proofs-failing``
      - Mutants that change their outputs, on which each proof must end with a counterexample
+   * - ``make worst-paths-failing``
+     - The worst-path report on the base layout of the last full sign-off with a missing FF SPEF, a
+       path count and a period that cannot be read, a SPEF of one net at SS and at FF, and more paths
+       than there are endpoints
+   * - ``make grade-rtl-failing``
+     - The grade's patch with a hunk moved by three lines and with other context, each of which must
+       fail and leave every file and date of the copy unchanged
+   * - ``make grade-rtl-dates``
+     - An unchanged source, then an edited source file, a source file with an old date and a stale
+       file in the copy. Only the edited file may be written again, and the stale file must go.
+   * - ``make grade-mutants-failing``
+     - A mutant of the patched bridge that changes nothing, which must survive and fail
+       ``make grade-mutants``
+   * - ``make bench-period-failing``
+     - A period that is not a number, a 4 ns core clock, a design description with an unknown run and
+       one without the workload, a latency limit of 7 cycles, at least 64.5 hypotheses per cycle, a
+       20 ms time-out, and RTL whose sequencer assertion fires at the end of every search
+   * - ``make place-grades-failing``
+     - Stand-in steps in which the 1.2 GHz grade fails. ``make place-grades`` must fail on that grade
+       alone, after printing both logs.
    * - ``tests/cases/report_scripts.sh``
-     - The report scripts, the DRC window map among them, and the CI runner on their bad inputs.
-       ``--with-layout`` adds the worst-path report on the routed database with a SPEF of one net.
+     - The report scripts, the DRC window map among them, and the CI runner on their bad inputs
 
 Layout of the repository
 ------------------------
@@ -265,7 +338,10 @@ Layout of the repository
    * - ``sim/``
      - Simulation models of the clock-gate cell and both SRAMs
    * - ``flow/``
-     - Constraints, the ORFS settings and hooks, the leakage recovery and the hand-off rules
+     - Constraints, the ORFS settings and hooks, the leakage recovery, the 1.2 GHz grade's rules and
+       the hand-off rules
+   * - ``eco/``
+     - The RTL patch of the 1.2 GHz grade
    * - ``scripts/``
      - The project's own checks and reports
    * - ``formal/``

@@ -6,7 +6,8 @@ It captures 4,096 chips of a paging slot, correlates them against the short PN o
 pilots and keeps the two strongest positions of each pilot. Beside the searcher, four fingers demodulate
 the live sample stream and hand 6-bit soft symbols and quick-paging indicator decisions to the Viterbi
 decoder east of the block. The sooner a search ends, the sooner the modem sleeps, so the core clock runs
-at 1.125 GHz (0.888 ns).
+at 1.125 GHz (0.888 ns). A second speed grade runs it at 1.2 GHz (0.833 ns) in the same outline (see
+1.2 GHz speed grade).
 
 The block is one flat level, ``mangrove_srch``, in ASAP7 with six kit SRAM macros. You configure it and
 read its results over a 32-bit AHB-Lite slave on the fabric clock. Ports, registers and the outcome of
@@ -1629,6 +1630,171 @@ Of the logic left, 9,743 cells were passed over on their slack and 140 were trie
 fingers keep the most (6,412 logic cells, median +24.1 ps), because their filter and weight paths are
 the block's most critical. The few cells left with more than 100 ps of their own slack were tried and
 undone because their swap moved an endpoint elsewhere that was already at its floor.
+
+1.2 GHz speed grade
+-------------------
+
+The 1.2 GHz grade runs ``core_clk`` at 833 ps for modems that want the paging search done sooner. A
+search takes the same number of core cycles in both grades, so at 1.2 GHz it ends in 94% of the time.
+The grade takes the same place on the chip as the 1.125 GHz grade. It keeps the fabric clock at
+400 MHz, the shift clock at 100 MHz, the uncertainties, derates and corners, the 210.06 x 105.03 um
+outline, the pin shapes and their order, the macro placement, the power grid, the eight scan chains
+and the symbol latency of exactly 8 cycles. It is flow variant 1200, built from synthesis and signed
+off with ``signoff/mangrove_srch_1200.toml``, whose frozen check holds its ports, pin shapes, pin order
+and outline to the routed 1.125 GHz layout.
+
+Budgets
+~~~~~~~
+
+The budgets that count from the core period shrink with it, and the others stay as derived in Sizes
+and margins. The stage, port and SRAM figures take the register, driver, skew and derate terms of
+Stage budget, Port budgets and SRAM paths unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Budget
+     - 1.125 GHz
+     - 1.2 GHz
+   * - Core period
+     - 888 ps
+     - 833 ps
+   * - Register stage for logic and wire, ``(period - 27 - 30.3 - 30 - 10) / 1.05 - 72.9``
+     - 680 ps
+     - 628 ps
+   * - West samples, period less 355 ps outside and 27 ps of uncertainty
+     - 506 ps
+     - 451 ps
+   * - West samples, pin to flop after setup, skew, driver and derates
+     - 389 ps
+     - 336 ps
+   * - East outputs, period less 400 ps outside and 27 ps of uncertainty
+     - 461 ps
+     - 406 ps
+   * - East outputs, flop output to pin after skew and derates
+     - 338 ps
+     - 285 ps
+   * - SRAM read data to the capturing flop
+     - 525 ps
+     - 472 ps
+   * - Flop to an SRAM input
+     - 657 ps
+     - 604 ps
+   * - ``core_rst_n`` and the test pins on ``core_clk`` in func, 50% of the period outside
+     - 444 ps
+     - 416.5 ps
+   * - The same ports inside the block, after the uncertainty
+     - 417 ps
+     - 389.5 ps
+   * - Crossing and reset bounds (``set_max_delay``) in every mode
+     - 888 ps
+     - 833 ps
+   * - Port registers from the mean clock arrival, 5% of the period
+     - 44.4 ps
+     - 41.7 ps
+   * - Macro power for sign-off, stated at 1.125 GHz and scaled with the clock (``fakeram_256x64``,
+       ``fakeram7_64x28``)
+     - 2.0 and 0.5 mW
+     - 2.134 and 0.534 mW
+
+Flow
+~~~~
+
+Both grades read one constraint file, ``flow/mangrove_srch.sdc``. It takes the functional core period
+in ps from ``MANGROVE_CORE_PERIOD`` and derives the half-period port delays and the crossing and reset
+bounds from it in every mode. Make sets the period from the flow variant (833 ps for
+``FLOW_VARIANT=1200``, 888 ps for the others), and the grade's sign-off configuration sets it for each
+mode. The file stops with an error when the variable is missing or not a number, so no step falls
+back to a period of its own.
+
+The grade is synthesized again, because ABC maps the logic against the period, and it is built in its
+own results folder (``build/flow/results/asap7/mangrove_srch/1200``). Run 1200-trial took the frozen
+RTL through global route with the base flow and only the period changed. Its failing endpoints led to
+the settings below, which ``flow/config.mk`` sets for variant 1200 alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Setting
+     - 1.125 GHz
+     - 1.2 GHz
+     - Reason
+   * - ``ABC_CLOCK_PERIOD_IN_PS``
+     - 888
+     - 750
+     - Mapped at 833 ps, the finger pair sums became 24-bit ripple-carry chains of MAJ cells, every
+       cell already SLVT, and the paths from the fingers to the combiner missed by 20.1 ps after
+       global route. Mapped for 750 ps, ABC builds faster adders. The constraints stay at 833 ps.
+   * - ``SETUP_SLACK_MARGIN``
+     - 0
+     - 10 ps
+     - The trial lost 30 ps of setup from the clock tree (-2.7 ps after repair) to global route
+       (-32.7 ps before repair).
+   * - ``RESET_CLOCK_EARLY_PS``
+     - 
+     - 30 ps
+     - The lead of the reset synchronizer's clock, see Reset entry
+   * - ``RESET_DELAY_CELLS``
+     - LVT and SLVT ``BUFx2``
+     - SLVT ``BUFx2``
+     - One delay cell on the early clock, see Reset entry
+
+``make signoff`` builds the grade beside the base flow, signs it off once both flows are done and then
+runs the grade's own checks, described in *Running the flow and the checks*.
+
+Reset entry
+~~~~~~~~~~~
+
+In the 1.125 GHz grade the first synchronizer stage is clocked about 40 ps after the mean arrival at
+SS, and the port buffer and two delay cells in front of it give the shift hold check at FF the delay
+that it needs (see Clocks, resets and modes). The functional bound kept +0.2 ps in release 1.3. At
+833 ps the bound loses 55 ps and the input delay only 27.5 ps, which leaves about -27 ps. The delay
+cells are sized by the hold check, which takes the input at the mean clock arrival with a minimum delay
+of 0, and the bound is a ``set_max_delay -ignore_clock_latency``, so neither placement nor cell flavor
+recovers the difference. In run 1200-trial, with the delay cells 78 um north of the port beside the
+synchronizer, the path had -65.9 ps on global-route wires and shift hold kept +19.0 ps at FF.
+
+In the grade, ``flow/reset_entry.tcl`` runs after the clock tree, ahead of the flow's repair. It
+places both synchronizer stages one row above the port buffer and clocks them from a buffer of their
+own (``clkbuf_reset_sync``). The script tries that buffer as an SLVT and an LVT ``BUFx12`` on each
+register-tree buffer that arrives up to 60 ps before the target, and keeps the pair that lands the
+first stage's clock nearest 30 ps ahead of the mean register clock arrival at SS. The early clock
+shortens what shift hold needs, so one SLVT ``BUFx2`` replaces the two delay cells. The functional
+path, whose bound ignores clock latency, loses a delay cell and the long wire. The 30 ps lead stays
+inside the port-register skew bound of 41.7 ps.
+Every run of the grade records the shift hold slack of ``core_rst_n`` at FF beside its func setup
+slack at SS, and sign-off checks both.
+
+Bus bridge
+~~~~~~~~~~
+
+At 0.833 ns three core cycles last 2.499 ns against a fabric cycle of 2.5 ns, so the phase between the
+clocks in the testbench moves by only 1 ps per fabric cycle, and the runs that meet the crossing see
+almost a single phase. The grade's checks therefore also run the locked bench at 0.820 ns, where the
+phase moves by 40 ps per fabric cycle and passes through every phase in about 21 fabric cycles. On the
+frozen RTL that run failed. At some phases a core-domain register write ended after 4 wait states
+instead of the 5 that *Mangrove-SRCH interface*, section AHB-Lite slave, specifies, because the
+fabric side took the acknowledge a cycle early. The bench failed in the same way at 0.815 and
+0.828 ns, and it passed at 0.825 ns and from 0.830 to 0.888 ns only because of the phases that those
+runs visited.
+
+The grade's RTL is therefore the frozen RTL with ``eco/grade_1200.patch``, which changes
+``bus_bridge_fabric`` alone. A 2-bit count of the request's fabric cycles, cleared at each launch,
+lets the bridge accept the acknowledge only after the request has been up for three cycles, so a
+core-domain access keeps its 5 wait states at every phase. At 888 ps the count never binds.
+``make grade-rtl`` writes the patched copy to ``build/grade_1200_rtl/rtl``, and every step of the
+grade that reads the RTL reads that copy: synthesis, the bench, the four-state run and the
+equivalence and RTL checks of sign-off. The bench at 0.815, 0.820, 0.833 and 0.888 ns passes on the
+patched copy, and it catches all five mutants of the patched bridge, one of them only at 0.888 ns.
+
+Open items
+~~~~~~~~~~
+
+The grade's RTL differs from the 1.125 GHz grade's in one module, ``bus_bridge_fabric``, because the
+1.125 GHz grade keeps the frozen RTL as released. The two grades are therefore signed off on two
+designs, ``design.json`` and ``design_1200.json``.
 
 Sign-off results
 ----------------

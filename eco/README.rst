@@ -4,8 +4,8 @@ RTL patch of the 1.2 GHz grade
 The 1.2 GHz grade is built from the frozen RTL with ``grade_1200.patch`` applied, and the RTL in
 ``rtl/`` itself stays as released. At a core period below about 0.83 ns the fabric side of the bus
 bridge can see the core's acknowledge one cycle early at some clock phases, so a core-domain register
-access would end after 4 AHB wait states instead of the 5 that Mangrove-SRCH interface, section
-AHB-Lite slave, specifies. The patch makes the bridge take the acknowledge only from the third cycle
-of the request on. You build the patched copy in ``build/grade_1200_rtl/rtl`` with
+access would end after 4 AHB wait states instead of the 5 that the interface specification (section
+AHB-Lite slave) gives. The patch makes the bridge take the acknowledge only once its request has
+been up for three fabric cycles. You build the patched copy in ``build/grade_1200_rtl/rtl`` with
 ``make grade-rtl``, which every step of the grade runs first and which fails if the patch does not
 apply cleanly to ``rtl/``.

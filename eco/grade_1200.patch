@@ -22,7 +22,7 @@ Bridge acknowledge for the 1.2 GHz grade
  
    // End on the acknowledge, or drop the request when the core goes into reset
 -  assign finish = bridge_req & (bridge_ack | core_in_reset);
-+  // The acknowledge counts only from the third cycle of the request on. Below a core period of
++  // The acknowledge counts only once the request has been up for three cycles. Below a period of
 +  // about 0.83 ns it can return a cycle sooner at some clock phases, and a core-domain access must
 +  // keep its 5 wait states at every phase.
 +  assign held_enough = held_cycles == 2'd3;

@@ -42,12 +42,12 @@ $buffer setLocation $x [expr {$port_y + $row_height}]
 $buffer setPlacementStatus PLACED
 
 # Find the branch
-# Times are in the libraries' unit, ps. The candidates are the buffers of the ungated register
+# Times are in the libraries' unit, ps, and at the slow corner, which the flow's session names slow. The candidates are the buffers of the ungated register
 # tree whose output arrives up to 60 ps before the target at the slow corner. Each one, with each
 # master of RESET_CLOCK_BUFFERS, feeds the new buffer in turn, and the pair whose stage 0 clock
 # lands nearest the target stays. The wire from the branch to the port is part of what is timed.
 estimate_parasitics -placement
-set mean [mean_clock_arrival core_clk]
+set mean [mean_clock_arrival core_clk slow]
 set target [expr {$mean - $early_ps}]
 set tree_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set clock_pin [get_pins -of_objects [lindex $sync_flops 0] -filter "name == CLK"]
@@ -85,7 +85,7 @@ detailed_placement
 
 # Report the lead
 estimate_parasitics -placement
-set mean [mean_clock_arrival core_clk]
+set mean [mean_clock_arrival core_clk slow]
 foreach flop $sync_flops {
   set arrival [get_property [get_pins -of_objects $flop -filter "name == CLK"] arrival_max_rise]
   puts [format "Reset entry: %s clocked %.1f ps after the mean %.1f ps, from %s over clkbuf_reset_sync (%s)" \
