@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      - 
-     - Core clock, 1.125 GHz in func mode.
+     - Core clock, 1.125 GHz in func mode (1.2 GHz in the 1.2 GHz grade).
    * - ``fabric_clk``
      - in
      - 1
