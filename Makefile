@@ -69,7 +69,8 @@ signoff:
 	  $(MAKE) base-signoff || status=1; \
 	  $(MAKE) base-checks >build/base_checks.log 2>&1 & checks=$$!; \
 	  if wait $$grade; then \
-	    $(MAKE) grade-signoff grade-checks >build/grade_checks.log 2>&1 & grade=$$!; \
+	    { failed=0; $(MAKE) grade-signoff || failed=1; $(MAKE) grade-checks || failed=1; exit $$failed; } \
+	      >build/grade_checks.log 2>&1 & grade=$$!; \
 	  else \
 	    echo "signoff: FAIL: the 1.2 GHz grade's flow stopped, see build/grade_flow.log" >build/grade_checks.log; \
 	    status=1; \

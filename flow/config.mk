@@ -88,15 +88,12 @@ export RESET_PORT_CELL = BUFx12f_ASAP7_75t_SL
 
 # The 1.2 GHz grade
 # The reset synchronizer is clocked about 30 ps ahead of the mean register clock at SS
-# (flow/reset_entry.tcl), which leaves room for one delay cell instead of two. Synthesis maps for
-# 750 ps, because at 833 ps ABC built the finger pair sums as ripple-carry chains of MAJ cells,
-# already all SLVT, that missed by 20 ps after global route (run 1200-trial). Repair aims 10 ps
-# above zero, since the trial lost 30 ps of setup from the clock tree to global route.
+# (flow/reset_entry.tcl), which leaves room for one delay cell instead of two. Repair aims 10 ps
+# above zero, since run 1200-trial lost 30 ps of setup from the clock tree to global route.
 ifeq ($(FLOW_VARIANT),1200)
 export RESET_CLOCK_EARLY_PS = 30
 export RESET_CLOCK_BUFFERS = BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L
 export RESET_DELAY_CELLS = BUFx2_ASAP7_75t_SL
-export ABC_CLOCK_PERIOD_IN_PS = 750
 export SETUP_SLACK_MARGIN = 10
 endif
 

@@ -16,6 +16,27 @@ if {[llength $port_loads] != 1} {
 }
 set port_inst [[lindex $port_loads 0] getInst]
 
+# Drive stage 0 from the port buffer itself
+# Placement may have buffered the long net to the synchronizer's old place. Those buffers would
+# now lead the path away from the port and back, so they are removed.
+set port_net [[$port_inst findITerm Y] getNet]
+set data_pin [[sta::sta_to_db_inst [lindex $sync_flops 0]] findITerm D]
+set net [$data_pin getNet]
+if {$net ne $port_net} {
+  $data_pin disconnect
+  $data_pin connect $port_net
+  while {$net ne $port_net && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set input_net [[$driver findITerm A] getNet]
+    puts "Reset entry: removed [$driver getName], which buffered the old net to the synchronizer"
+    $driver setDoNotTouch false
+    $net setDoNotTouch false
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
 # Place the stages beside the port buffer
 # Stage 0 stands one row above the buffer and stage 1 beside stage 0, both left to legalization.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

@@ -199,3 +199,14 @@ Area is the standard-cell area without macros.
      - 68,716 after global route
      - 12,437
      - :doc:`1200-trial`
+   * - 1200-a
+     - as 1200-trial, with the grade's bridge patch
+     - clock tree (stopped in global route); synthesis for 750 ps, margin 10 ps
+     - -29.5 flow after the tree; core_rst_n -48.9 (placement wires)
+     - -594.5 flow
+     - +15.0 flow
+     - not reached
+     - not routed
+     - not counted
+     - 12,057 after placement
+     - :doc:`1200-a`
