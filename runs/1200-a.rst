@@ -6,9 +6,12 @@ patched RTL, synthesis mapped for 750 ps with repair aiming 10 ps above zero, an
 an early clock branch (``flow/reset_entry.tcl``). It was stopped during global route, after the clock
 tree stage had shown the result.
 
-Synthesis for 750 ps changed little. The cell area was 11,267.5 um2 against 11,270.6 um2 at 833 ps,
-and the netlist held 2,998 MAJ cells against 3,065, so the adders kept their ripple-carry form.
-After the clock tree the flow's repair ended further from zero than in the trial::
+Synthesis for 750 ps changed nothing: run 1200-b, mapped for 833 ps from the same RTL, wrote a
+byte-identical netlist (``1_2_yosys.v``), so ABC's delay target does not reach these adders, which
+keep their ripple-carry form. Against the trial, whose RTL lacked the bridge patch, the cell area was
+11,267.5 um2 against 11,270.6 um2 and the netlist held 2,998 MAJ cells against 3,065. That small
+change of the netlist moved the placement, and after the clock tree the flow's repair ended further
+from zero than in the trial::
 
     [INFO RSZ-0094] Found 724 endpoints with setup violations.
            0* | ... | -112.427 |   -10850.3 |   -19264.8 |    724 | u_fingers.g_finger\[0\].u_finger.u_weight.sum_d\[22\]$_DFFE_PP_/D
@@ -48,8 +51,7 @@ Its shift hold slack at FF was not measured, since the run stopped before routin
 Fix
 ---
 
-Synthesis goes back to the period, 833 ps, since the lower target bought nothing that the report
-shows. The reset entry now drives the first stage straight from the port buffer and removes the
+Synthesis goes back to the period, 833 ps, since the lower target changed nothing. The reset entry now drives the first stage straight from the port buffer and removes the
 buffers that placement left on the old net. On the trial's clock tree database, with no delay cell,
 that gave +5.8 ps on placement wires where the trial had -65.9 ps. The repair margin stays. Run
 1200-b is the result.
