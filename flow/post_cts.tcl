@@ -69,6 +69,11 @@ if {[info exists ::env(RESET_CLOCK_EARLY_PS)]} {
   source $::env(MANGROVE_FLOW)/reset_entry.tcl
 }
 
+# Clock chosen registers later
+if {[info exists ::env(USEFUL_SKEW_REGISTERS)]} {
+  source $::env(MANGROVE_FLOW)/useful_skew.tcl
+}
+
 # Give the SRAM inputs more hold margin
 # Routing cost the SRAM inputs up to 14.6 ps of hold from the flow's repair to sign-off (run
 # route-24, repaired to 20 ps and signed off at +5.4 ps). In the flow only, their clock pins get

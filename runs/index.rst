@@ -210,3 +210,14 @@ Area is the standard-cell area without macros.
      - not counted
      - 12,057 after placement
      - :doc:`1200-a`
+   * - 1200-b
+     - as 1200-a
+     - detailed route (stopped); synthesis at 833 ps, reset entry straight from the port buffer
+     - -38.8 flow after global route (accumulate energy adds)
+     - -1,107.2 flow
+     - +15.0 flow
+     - 0
+     - not routed
+     - not counted
+     - 12,570 after global route
+     - :doc:`1200-b`
