@@ -221,3 +221,14 @@ Area is the standard-cell area without macros.
      - not counted
      - 12,570 after global route
      - :doc:`1200-b`
+   * - 1200-c
+     - as 1200-a
+     - global route; run 1200-b's placement with the energy registers clocked 34 to 39 ps later
+     - -25.1 flow after global route; -26.2 func SS own session; core_rst_n -25.0
+     - -276.9 flow
+     - +15.0 flow; core_rst_n shift FF +10.5
+     - 0
+     - not routed
+     - not counted
+     - not counted
+     - :doc:`1200-c`
