@@ -166,8 +166,9 @@ testbench run or layout check that shows it.
        the register tree, about 30 ps ahead of the mean arrival at SS and inside the port-register
        skew bound of 41.7 ps. Shift hold then passes with one delay cell instead of two, and the
        functional bound does not see the capture clock (``flow/reset_entry.tcl``).
-     - runs 1200-trial and 1200-a and every later run of the grade record the shift hold slack of
-       ``core_rst_n`` at FF beside its func setup slack at SS, and the grade's sign-off passes both
+     - every run of the grade records the shift hold slack of ``core_rst_n`` at FF beside its func
+       setup slack at SS: run 1200-trial -65.9 and +19.0 ps on global-route wires, run release-1.4's
+       sign-off +30.4 and +13.7 ps
    * - S2
      - At 0.833 ns three core cycles last 2.499 ns against a fabric cycle of 2.5 ns, so the crossing
        phase of the testbench moves by 1 ps per fabric cycle. The runs that reset in every cycle and
@@ -175,8 +176,8 @@ testbench run or layout check that shows it.
      - medium
      - The locked bench also runs with ``+period_ns=0.820``. The phase then moves by 40 ps per fabric
        cycle and passes through every phase in about 21 fabric cycles.
-     - the grade's sign-off bench at 0.833 ns, and ``make bench-period BENCH_PERIOD_NS=0.820`` in
-       ``make signoff``, both passing
+     - the grade's sign-off bench at 0.833 ns and ``make bench-period BENCH_PERIOD_NS=0.820`` in
+       ``make signoff``, both passing in run release-1.4
    * - S3
      - Found by the bench runs of S2. With the frozen RTL at 0.820 ns the errors run failed, because a
        core-domain register write ended after 4 wait states at some clock phases where the interface
@@ -186,9 +187,11 @@ testbench run or layout check that shows it.
      - high
      - The grade is built from the frozen RTL with ``eco/grade_1200.patch``. The fabric side of the
        bridge accepts the acknowledge only after its request has been up for three fabric cycles,
-       which a 2-bit count tracks, so a core-domain access keeps its 5 wait states at every phase. At 888 ps the count never
-       binds.
+       which a 2-bit count tracks, so a core-domain access keeps its 5 wait states at every phase. At
+       888 ps the count never binds.
      - the locked bench at 0.815, 0.820, 0.833 and 0.888 ns on the patched RTL,
        ``make grade-mutants`` (five mutants of the patch, all caught, one of them only at 0.888 ns),
        the four-state run on the patched RTL, and the grade's sign-off (equivalence, RTL checks, bench
-       and mutants on the patched design)
+       and mutants on the patched design). Sign-off's mutant draw left ``bridge_ack`` stuck at 1 in
+       the patched condition as a survivor, since at both periods the acknowledge never comes after
+       the third request cycle; it still needs a test where it does

@@ -104,9 +104,12 @@ Speed grades
 
 Mangrove-SRCH comes in two speed grades, with ``core_clk`` at 1.125 GHz (0.888 ns) or at 1.2 GHz
 (0.833 ns) and ``fabric_clk`` at 400 MHz in both. These notes describe the 1.125 GHz grade, and this
-section gives what differs for the 1.2 GHz grade. The 1.2 GHz grade is a drop-in for the same place on
-the chip. It has the outline, ports, pin shapes and pin order of the 1.125 GHz layout, and its
-sign-off fails if any of them differ from that layout's routed database.
+section gives what differs for the 1.2 GHz grade. The 1.2 GHz grade is meant as a drop-in for the
+same place on the chip, and its sign-off fails if its outline, ports, pin shapes or pin order differ
+from the 1.125 GHz layout's routed database. In release 1.4 the outline and ports are equal, but 57
+AHB pins on the north edge sit up to 16 um east of the 1.125 GHz layout's and 9 of them in another
+order (run release-1.4), and the grade is not signed off. Don't place it in a 1.125 GHz grade's slot
+until its pins are equal.
 
 ``make signoff`` builds the 1.2 GHz grade's views in ``build/handoff_1200/views`` among the grade's
 checks (``make handoff handoff-check FLOW_VARIANT=1200 HANDOFF_WORK=build/handoff_1200``). The

@@ -1636,12 +1636,13 @@ undone because their swap moved an endpoint elsewhere that was already at its fl
 
 The 1.2 GHz grade runs ``core_clk`` at 833 ps for modems that want the paging search done sooner. A
 search takes the same number of core cycles in both grades, so at 1.2 GHz it ends in 94% of the time.
-The grade takes the same place on the chip as the 1.125 GHz grade. It keeps the fabric clock at
+The grade is to take the same place on the chip as the 1.125 GHz grade. It keeps the fabric clock at
 400 MHz, the shift clock at 100 MHz, the uncertainties, derates and corners, the 210.06 x 105.03 um
 outline, the pin shapes and their order, the macro placement, the power grid, the eight scan chains
 and the symbol latency of exactly 8 cycles. It is flow variant 1200, built from synthesis and signed
 off with ``signoff/mangrove_srch_1200.toml``, whose frozen check holds its ports, pin shapes, pin order
-and outline to the routed 1.125 GHz layout.
+and outline to the routed 1.125 GHz layout (the AHB pins still differ in release 1.4, see Closure
+and results).
 
 Budgets
 ~~~~~~~
@@ -1789,8 +1790,77 @@ grade that reads the RTL reads that copy: synthesis, the bench, the four-state r
 equivalence and RTL checks of sign-off. The bench at 0.815, 0.820, 0.833 and 0.888 ns passes on the
 patched copy, and it catches all five mutants of the patched bridge, one of them only at 0.888 ns.
 
+Closure and results
+~~~~~~~~~~~~~~~~~~~
+
+Three attempts followed the trial, each judged at the clock tree or global route from the failing
+endpoints by class (``scripts/failing_classes.tcl`` and ``.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Change
+     - Result
+   * - 1200-a
+     - Synthesis for 750 ps, repair margin 10 ps, reset entry on an early branch
+     - Synthesis unchanged; the energy adds 29.8 ps short after the tree; a placement buffer left on
+       the reset path
+   * - 1200-b
+     - Synthesis at 833 ps, reset entry driven from the port buffer
+     - -38.8 ps after global route on the energy adds; run release-1.4 carries this layout
+   * - 1200-c
+     - Energy registers clocked 34 to 39 ps later (``flow/useful_skew.tcl``), not released
+     - -25.1 ps after global route, now on the finger tracking and combiner sums
+
+Run release-1.4 signed off the 1.2 GHz layout with these results, against the 1.125 GHz grade of the
+same run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.125 GHz
+     - 1.2 GHz
+   * - Setup at SS, func
+     - +0.2 ps
+     - -23.8 ps, 29 endpoints
+   * - Setup at SS, shift
+     - +294.5 ps
+     - +452.0 ps
+   * - Hold at FF, func and shift
+     - +10.7 ps
+     - +1.1 ps
+   * - ``core_rst_n``, func setup at SS and shift hold at FF
+     - +0.2 ps, +22.2 ps
+     - +30.4 ps, +13.7 ps
+   * - Standard cells, SLVT share
+     - 67,267, 2.3% (after the leakage recovery)
+     - 70,385, 9.9%
+   * - Workload power at TT
+     - 38.78 mW
+     - 42.67 mW
+   * - Static IR drop
+     - 0.68%
+     - 0.715%
+
+The reset entry closed at its cause: the early clock and one delay cell gave the functional bound
+30.4 ps while shift hold kept 13.7 ps. The adders that remain short are 22 to 25 cells deep and all
+SLVT, with about 1% of their delay in wires, so neither flavor nor placement can close them. The
+grade's AHB pins differ from the 1.125 GHz layout's, because the pin placer picks positions inside
+each pin region from the placement. The ten worst setup and hold paths are in
+``runs/worst-paths-release-1.4-1200.txt``.
+
 Open items
 ~~~~~~~~~~
+
+The grade misses setup at SS by 23.8 ps, its AHB pins are not yet placed from the 1.125 GHz
+layout's, and one net's slew is 14 ps over its limit at FF; ``signoff/pending`` lists them. A later
+clock on the registers at the end of the short adders where their paths out allow it (run 1200-c
+for the energy registers), or a retiming of those sums that keeps every port's cycle behavior, is
+the next step.
 
 The grade's RTL differs from the 1.125 GHz grade's in one module, ``bus_bridge_fabric``, because the
 1.125 GHz grade keeps the frozen RTL as released. The two grades are therefore signed off on two

@@ -232,3 +232,14 @@ Area is the standard-cell area without macros.
      - not counted
      - not counted
      - :doc:`1200-c`
+   * - release-1.4
+     - as trial-24 (1.125 GHz); with the bridge patch (1.2 GHz)
+     - make signoff, clean checkout of b111cea, status 2 (the grade's flow stopped by an outside command, then continued on the same build); 1.125 GHz grade rebuilt unchanged, SIGNOFF PASS for both layouts; 1.2 GHz grade SIGNOFF FAIL (setup, pins, one slew open)
+     - +0.2 func SS (1.125 GHz); -23.8 func SS, 29 endpoints (1.2 GHz)
+     - 0 (1.125 GHz); -428.1 (1.2 GHz)
+     - +10.7 func FF (1.125 GHz); +1.1 func FF (1.2 GHz)
+     - 0
+     - 0 deck markers beyond a stock block in 49 of 242 windows, both grades
+     - 67,267 (1.125 GHz); 70,385 (1.2 GHz)
+     - 9,258 (1.125 GHz); 9,510 (1.2 GHz)
+     - :doc:`release-1.4`

@@ -5,8 +5,8 @@ It captures 4,096 chips of a paging slot into four SRAM banks, correlates them a
 of up to 32 neighbor pilots at 64 chip-hypotheses per cycle, and keeps the two strongest positions of
 each pilot in two ping-ponged result SRAMs. Four fingers demodulate the live samples and send 6-bit
 soft symbols and quick-paging indicator decisions to the Viterbi decoder east of the block. The host
-reaches it over a 32-bit AHB-Lite slave. It is one flat block, `mangrove_srch`, in ASAP7 at
-1.125 GHz with six SRAM macros.
+reaches it over a 32-bit AHB-Lite slave. It is one flat block, `mangrove_srch`, in ASAP7 with six SRAM
+macros, in two grades: 1.125 GHz and 1.2 GHz.
 
 ![Floorplan of run release-1.2: placed cells colored by unit, the four sample banks along the north edge from the west corner, the two result banks at the east edge, and the pins by group](doc/layout.png)
 
@@ -15,29 +15,36 @@ release-1.2, whose placement release 1.3 keeps cell for cell.
 
 ## Targets and results
 
-Release 1.3 is signed off. It is release 1.2's routed layout with 48,633 standard cells swapped to a
-threshold flavor of lower leakage. Run release-1.3 is `make signoff` on a clean checkout of 5b496a8,
-and run release-1.3b is the same command on 00d7202, which rebuilt that layout byte for byte in its
-DEF. Figures are at SS with extracted parasitics unless a corner is named. The
-[release notes](doc/releases.rst) hold the full table and the earlier releases.
+Release 1.4 holds two grades of the block with the same outline and pins. Its record is run
+release-1.4, one `make signoff` on a clean checkout of commit b111cea (runs and data files only
+changed up to 4752f8d) with `build/` empty; see `runs/release-1.4.rst`.
 
-| Target | Specification | Measured | Run |
+- The 1.125 GHz grade is signed off. It is release 1.3's layout, rebuilt byte for byte in its netlist
+  and DEF: the base layout and its leakage recovery, both SIGNOFF PASS.
+- The 1.2 GHz grade (core_clk at 833 ps) is not signed off. Its layout misses setup at SS in func by
+  23.8 ps on the adders of the accumulate, finger tracking and combiner stages, which are all SLVT
+  already; three closure attempts (runs 1200-a, 1200-b, 1200-c) did not close it. Its AHB pins sit
+  up to 16 um from the 1.125 GHz layout's, and one net breaks the slew limit at FF by 14 ps. These
+  items are listed in `signoff/pending`. Its reset entry, the cause found in the plan's review, is
+  closed (+30.4 ps func setup, +13.7 ps shift hold).
+
+Figures are at SS with extracted parasitics unless a corner is named.
+
+| Target | Specification | 1.125 GHz (release-1.4) | 1.2 GHz (release-1.4) |
 |---|---|---|---|
-| Setup | 0.888 ns at SS, 27 ps uncertainty, 5% OCV | +0.2 ps func (`core_rst_n`), +294.5 ps shift | release-1.3 |
-| Hold | 8 ps uncertainty, SS and FF | +10.7 ps FF, +27.1 ps SS | release-1.3 |
-| Scan at 100 MHz | shift and capture timed | capture setup +294.5 ps, hold +10.7 ps FF; all eight chains shift in order | release-1.3 |
-| Port delays | west 355 ps, east 400 ps, AHB 1.25 ns | met | release-1.3 |
-| Throughput, latency | 64 hypotheses a cycle, at most 10 cycles | 64.000, 8 cycles | release-1.3 |
-| Outline | 2:1, at most 22,100 um2, 53% utilization | 210.06 x 105.03 um (22,063 um2), 53.1% placed, 57.6% routed | release-1.3 |
-| Static IR drop | within 2% per rail | 0.68% VDD, 0.55% VSS at TT (estimate); 0.54%, 0.63% at peak | release-1.3 |
-| Leakage | 50% below release 1.2 at TT and SS | -54.6% TT (54.7 uW), -52.6% SS; slack policy met on 149,027 endpoints | release-1.3 |
-| SLVT share | at most 35% of cells | 2.3% of 67,267 | release-1.3 |
-| Register file | port setup slack | +13.8 ps worst | release-1.3 |
-| DRC, LVS | clean | 0 markers beyond a stock block in 191 of 242 windows; LVS and equivalence pass | release-1.3 |
-| Power | reported | 38.8 mW on the workload at TT | release-1.3 |
-| Coverage, mutants | reported | 99.5% lines, 98.1% branches; 96.7% and 90% caught | release-1.3 |
-| Hand-off models | at most 5 ps optimistic, 30 ps pessimistic | every view read back within bounds | release-1.3 |
-| Sign-off | SIGNOFF PASS and `--release` PASS | both layouts, `make signoff` exit status 0 | release-1.3b |
+| Setup | the period at SS, 27 ps uncertainty, 5% OCV | +0.2 ps func (`core_rst_n`, 888 ps) | -23.8 ps func on 29 endpoints (open); shift +452.0 ps (833 ps) |
+| Hold | 8 ps uncertainty, SS and FF | +10.7 ps FF | +1.1 ps FF, +17.8 ps SS |
+| Reset entry (`core_rst_n`) | func setup at SS, shift hold at FF | +0.2 ps, +22.2 ps | +30.4 ps, +13.7 ps (early clock branch) |
+| Scan at 100 MHz | shift and capture timed | capture setup +294.5 ps, hold +10.7 ps FF; eight chains shift | capture setup +628.9 ps, hold +1.1 ps FF; eight chains shift |
+| Port delays | west 355 ps, east 400 ps, AHB 1.25 ns | met | met |
+| Throughput, latency | 64 hypotheses a cycle, at most 10 cycles | 64.000, 8 cycles | 64.000, 8 cycles at 0.833 and 0.820 ns |
+| Outline | 2:1, at most 22,100 um2 | 210.06 x 105.03 um | same outline and pins (frozen check) |
+| Static IR drop | within 2% per rail | 0.68% VDD, 0.55% VSS at TT (estimate) | 0.715% at TT (estimate, macros at 2.134 and 0.534 mW) |
+| SLVT share | at most 35% of cells | 2.3% | 9.9% of 70,385 |
+| Register file | port setup slack | +13.8 ps worst | +62.5 ps worst |
+| DRC, LVS | clean | pass; 191 of 242 windows drawn | pass on sign-off's draw; further draws not run |
+| Power | reported, workload at TT | 38.8 mW | 42.7 mW |
+| Sign-off | SIGNOFF PASS and `--release` PASS | both layouts PASS | SIGNOFF FAIL: setup and AHB pin positions open, one net's slew at FF |
 
 ## Building and signing off
 
@@ -48,16 +55,23 @@ and SBY with EQY.
 ```
 make bench           # lock, design and the twelve bench runs
 make place early     # layout to global placement, then early sign-off on it
-make signoff         # layout to GDS, sign-off of both layouts, own checks
+make signoff         # both grades to GDS, their sign-offs and the own checks
 signoff run signoff/mangrove_srch_leakage.toml --release
+signoff run signoff/mangrove_srch_1200.toml --release
 signoff run signoff/mangrove_srch.toml --only coverage,mutants
 ```
 
 Every make target, the sign-off commands and the checks on bad inputs are in
-[Running the flow and the checks](doc/running.rst). `signoff/pending` is empty.
+[Running the flow and the checks](doc/running.rst). `signoff/pending` lists the 1.2 GHz grade's
+setup miss and its unrecorded figures.
 
 ## What is open
 
+- The 1.2 GHz grade: setup (-23.8 ps, 29 endpoints), the AHB pin positions and order, and one net's
+  slew at FF, as above. A later clock on the accumulate registers (run 1200-c) took 25 ps from the
+  worst class at global route and is not in the released flow. The twelve further DRC draws were not
+  run on its layout. Sign-off's mutant draw on its RTL left one new survivor, `bridge_ack` stuck at 1
+  in the patched bridge, which shows only where the acknowledge comes after the third request cycle.
 - All 8,064 flops stay at LVT, 4,865 of them with more than 100 ps of setup slack. Another flavor
   moves the mean clock arrival that the port budgets count from, and `core_rst_n` has +0.2 ps against
   it (run leakage-1). The flops hold about 21 uW of the 54.7 uW at TT.
