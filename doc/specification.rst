@@ -1847,8 +1847,11 @@ same run:
      - 0.715%
 
 The reset entry closed at its cause: the early clock and one delay cell gave the functional bound
-30.4 ps while shift hold kept 13.7 ps. The adders that remain short are 22 to 25 cells deep and all
-SLVT, with about 1% of their delay in wires, so neither flavor nor placement can close them. The
+30.4 ps while shift hold kept 13.7 ps. The 29 endpoints that miss are the energy registers of
+accumulate stages 1 and 2, behind 18-bit energy adds 23 cells deep and all SLVT, with about 1% of
+their delay in wires, so neither flavor nor placement can close them. In run 1200-c a later clock on
+those registers left them 14.1 ps short at global route, and the finger tracking and combiner sums,
+as deep and as fully SLVT, became the worst at 26.2 ps. The
 grade's AHB pins differ from the 1.125 GHz layout's, because the pin placer picks positions inside
 each pin region from the placement. The ten worst setup and hold paths are in
 ``runs/worst-paths-release-1.4-1200.txt``.

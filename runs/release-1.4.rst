@@ -50,7 +50,8 @@ Sign-off of the grade::
     OPEN  record       0 of 1 items passed
     SIGNOFF FAIL mangrove_srch_1200 (not signed off): 26 passed; failed: frozen, electrical; open: slack, record
 
-The other 26 checks passed, among them bench (16 of 16 at 0.833 ns, latency 8, 64 hypotheses a
+The 29 endpoints that miss setup are all energy registers of accumulate stages 1 and 2
+(``runs/worst-paths-release-1.4-1200.txt``). The other 26 checks passed, among them bench (16 of 16 at 0.833 ns, latency 8, 64 hypotheses a
 cycle), equiv and rtl on the patched RTL, mutants, gatesim, crossings, clocks, sdc, grid, ir, drc,
 lvs and goals. The frozen check kept ports and outline; the AHB pins moved because the pin placer
 chooses positions inside each region from the placement.

@@ -22,8 +22,7 @@ changed up to 4752f8d) with `build/` empty; see `runs/release-1.4.rst`.
 - The 1.125 GHz grade is signed off. It is release 1.3's layout, rebuilt byte for byte in its netlist
   and DEF: the base layout and its leakage recovery, both SIGNOFF PASS.
 - The 1.2 GHz grade (core_clk at 833 ps) is not signed off. Its layout misses setup at SS in func by
-  23.8 ps on the adders of the accumulate, finger tracking and combiner stages, which are all SLVT
-  already; three closure attempts (runs 1200-a, 1200-b, 1200-c) did not close it. Its AHB pins sit
+  23.8 ps on the energy adds of two accumulate stages, which are all SLVT already; three closure attempts (runs 1200-a, 1200-b, 1200-c) did not close it. Its AHB pins sit
   up to 16 um from the 1.125 GHz layout's, and one net breaks the slew limit at FF by 14 ps. These
   items are listed in `signoff/pending`. Its reset entry, the cause found in the plan's review, is
   closed (+30.4 ps func setup, +13.7 ps shift hold).
