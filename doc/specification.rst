@@ -1842,9 +1842,12 @@ same run:
    * - Workload power at TT
      - 38.78 mW
      - 42.67 mW
-   * - Static IR drop
-     - 0.68%
-     - 0.715%
+   * - Standard-cell leakage at TT and SS (``make power-split``)
+     - 54.7 and 480.2 uW
+     - 153.8 and 1,213.5 uW, 47% of it in the fingers
+   * - Static IR drop on the workload, and at peak activity (VDD, VSS)
+     - 0.68%; 0.54%, 0.63%
+     - 0.715%; 0.575%, 0.626%
 
 The reset entry closed at its cause: the early clock and one delay cell gave the functional bound
 30.4 ps while shift hold kept 13.7 ps. The 29 endpoints that miss are the energy registers of

@@ -18,7 +18,9 @@ both variants equal run release-1.3b's. Both sign-offs passed with release 1.3's
 Setup +0.158 ps at SS (``core_rst_n``), hold +7.3 and +10.7 ps at FF, power 39.469 and 38.775 mW.
 The own checks on both layouts passed (slack policy on 149,027 endpoints, scan shift, SLVT share
 2.3%, register-file ports +13.8 ps, IR at peak 0.538% VDD and 0.628% VSS, hand-off views read back).
-``signoff run signoff/mangrove_srch_leakage.toml --release`` on the same build is recorded below.
+``signoff run signoff/mangrove_srch_leakage.toml --release`` on the same build gave SIGNOFF PASS::
+
+    SIGNOFF PASS mangrove_srch_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The constraints now take the core period from ``MANGROVE_CORE_PERIOD``. A base flow of commit
 0242035 in a folder of its own gave the same netlists and DEF as release-1.3b, and sign-off's
@@ -86,3 +88,18 @@ chooses positions inside each region from the placement.
 
 ``signoff run signoff/mangrove_srch_1200.toml --release`` on the build ended with SIGNOFF FAIL
 (678 s), since the release bars fail every open item.
+
+The grade's own checks (``make grade-checks RUN_NAME=release-1.4`` on the same build) passed except
+one: floorplan and scan targets (56.4% utilization, 8 of 8 chains with 8,066 scan flops), scan shift
+of all eight chains, SLVT share 9.9%, capture timing, register-file ports (+62.5 ps), IR map and
+tables, IR at peak activity (VDD 0.575%, VSS 0.626%), hand-off views read back in
+``build/handoff_1200``, power split, the four-state run on the patched RTL, and the locked bench at
+0.820 ns (12 runs, 64 hypotheses a cycle, latency 8). ``make grade-mutants`` failed::
+
+    grade-mutants: FAIL: tests/cases/grade_1200_mutants/threshold_two.patch does not apply cleanly to build/grade_1200_rtl/rtl
+
+Two mutant patches still carried the bridge patch's earlier comment as context, which a later commit
+had reworded. With their context updated (commit after 6fba275) all five mutants were caught on the
+same RTL, the last one only at 0.888 ns. The twelve further DRC draws were not run on the grade's
+layout.
+
