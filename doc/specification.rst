@@ -1857,7 +1857,10 @@ those registers left them 14.1 ps short at global route, and the finger tracking
 as deep and as fully SLVT, became the worst at 26.2 ps. The
 grade's AHB pins differ from the 1.125 GHz layout's, because the pin placer picks positions inside
 each pin region from the placement. The ten worst setup and hold paths are in
-``runs/worst-paths-release-1.4-1200.txt``.
+``runs/worst-paths-release-1.4-1200.txt``, and the grade's cells by flavor in
+``runs/release-1.4-1200-flavors.png``. Its timing by mode, corner and clock:
+
+.. include:: signoff_timing_1200.rst
 
 Open items
 ~~~~~~~~~~
