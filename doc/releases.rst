@@ -2,8 +2,27 @@ Mangrove-SRCH release notes
 ===========================
 
 Each release of Mangrove-SRCH is the layout of one run of ``make signoff`` on a clean checkout with
-``build/`` empty. The RTL of every release is the one frozen at 6e1b53a. The run records are listed in
+``build/`` empty. The RTL of every release is the one frozen at 6e1b53a; the 1.2 GHz grade of release
+1.4 applies ``eco/grade_1200.patch`` to a copy. The run records are listed in
 `Runs <../runs/index.rst>`_.
+
+Release 1.4
+-----------
+
+Release 1.4 holds two grades (`Run release-1.4: both grades from a clean checkout
+<../runs/release-1.4.rst>`_, commit b111cea, fast-forwarded to 4752f8d for the grade's open items).
+The 1.125 GHz grade is release 1.3's layout, rebuilt byte for byte in its netlists and DEF, with
+SIGNOFF PASS for the base layout and the leakage recovery and ``--release`` PASS for the latter.
+
+The 1.2 GHz grade runs ``core_clk`` at 833 ps and is not signed off. Its reset entry is clocked from
+an early branch and passes (+30.4 ps func setup at SS, +13.7 ps shift hold at FF), and its bridge
+keeps 5 wait states for core-domain accesses at every clock phase through a patch of the RTL. It
+misses setup at SS by 23.8 ps on the energy adds of two accumulate stages after three closure
+attempts, its AHB pins differ from the 1.125 GHz layout's, and one net's slew is over at FF. The make
+command ended with status 2, because the grade's flow was stopped from outside after global route
+and then continued on the same build. What changed besides the grade: the README is short, the
+timing table attributes every endpoint to a clock, and the ten worst paths of each grade are
+committed.
 
 Release 1.3
 -----------
