@@ -15,15 +15,16 @@ release-1.2, whose placement release 1.3 keeps cell for cell.
 
 ## Targets and results
 
-Release 1.4 holds two grades of the block with the same outline and pins. Its record is run
+Release 1.4 holds two grades of the block in the same outline. Its record is run
 release-1.4, one `make signoff` on a clean checkout of commit b111cea (runs and data files only
 changed up to 4752f8d) with `build/` empty; see `runs/release-1.4.rst`.
 
 - The 1.125 GHz grade is signed off. It is release 1.3's layout, rebuilt byte for byte in its netlist
   and DEF: the base layout and its leakage recovery, both SIGNOFF PASS.
 - The 1.2 GHz grade (core_clk at 833 ps) is not signed off. Its layout misses setup at SS in func by
-  23.8 ps on the energy adds of two accumulate stages, which are all SLVT already; three closure attempts (runs 1200-a, 1200-b, 1200-c) did not close it. Its AHB pins sit
-  up to 16 um from the 1.125 GHz layout's, and one net breaks the slew limit at FF by 14 ps. These
+  23.8 ps on the energy adds of two accumulate stages, which are all SLVT already, and three closure
+  attempts (runs 1200-a, 1200-b, 1200-c) did not close it. Its AHB pins sit up to 16 um from the
+  1.125 GHz layout's, and one net breaks the slew limit at FF by 14 ps. These
   items are listed in `signoff/pending`. Its reset entry, the cause found in the plan's review, is
   closed (+30.4 ps func setup, +13.7 ps shift hold).
 
@@ -37,13 +38,13 @@ Figures are at SS with extracted parasitics unless a corner is named.
 | Scan at 100 MHz | shift and capture timed | capture setup +294.5 ps, hold +10.7 ps FF; eight chains shift | capture setup +628.9 ps, hold +1.1 ps FF; eight chains shift |
 | Port delays | west 355 ps, east 400 ps, AHB 1.25 ns | met | met |
 | Throughput, latency | 64 hypotheses a cycle, at most 10 cycles | 64.000, 8 cycles | 64.000, 8 cycles at 0.833 and 0.820 ns |
-| Outline | 2:1, at most 22,100 um2 | 210.06 x 105.03 um | same outline and pins (frozen check) |
+| Outline, pins | 2:1, at most 22,100 um2; the 1.2 GHz grade in the 1.125 GHz grade's place | 210.06 x 105.03 um | same outline and ports; 57 AHB pins moved (open) |
 | Static IR drop | within 2% per rail | 0.68% VDD, 0.55% VSS at TT (estimate) | 0.715% at TT (estimate, macros at 2.134 and 0.534 mW) |
 | SLVT share | at most 35% of cells | 2.3% | 9.9% of 70,385 |
 | Register file | port setup slack | +13.8 ps worst | +62.5 ps worst |
 | DRC, LVS | clean | pass; 191 of 242 windows drawn | pass on sign-off's draw; further draws not run |
 | Power | reported, workload at TT | 38.8 mW | 42.7 mW |
-| Sign-off | SIGNOFF PASS and `--release` PASS | both layouts PASS | SIGNOFF FAIL: setup and AHB pin positions open, one net's slew at FF |
+| Sign-off | SIGNOFF PASS and `--release` PASS | both layouts PASS, `--release` PASS | SIGNOFF FAIL: setup, AHB pins and one net's slew at FF |
 
 ## Building and signing off
 
