@@ -232,8 +232,14 @@ Reports and hand-off
    * - ``make mutant-proofs``
      - SBY proofs that mutants 107/108, 5 and 28 of the review draws change no output
    * - ``make tables``
-     - Timing by mode, corner and clock, and the ten worst functional paths, from the last full
-       sign-off
+     - Timing by mode, corner and clock, with each endpoint under the clock that reaches its cell,
+       and the ten worst setup paths at SS and hold paths at FF, from the last full sign-off
+       (``TABLES_PAGE=doc/signoff_timing.rst`` also rewrites the generated part of that page)
+   * - ``scripts/failing_classes.tcl`` and ``scripts/failing_classes.py``
+     - The failing endpoints of a flow stage in one-corner sessions, on placement or global-route
+       wires, grouped by check and unit with depth, wire share and flavor mix, and the reset entry's
+       slack, for judging a run before detailed routing (see ``runs/1200-trial.rst``); their bad
+       inputs are in ``tests/cases/report_scripts.sh``
    * - ``make ir-map``
      - Map of the static IR drop from the last full sign-off (``doc/ir_drop.png`` by default)
    * - ``make ir-peak``
