@@ -77,6 +77,11 @@ expect classes_good pass "fingers -> combiner .* 1 .*-20.1" $classes "$cases/fai
 expect classes_bad_slack fail "bad_slack.tsv:3: slack '-2O.1' is not a number" $classes "$cases/failing_classes/bad_slack.tsv"
 expect classes_no_path fail "no_path.json: no path to u_fingers" $classes "$cases/failing_classes/no_path.tsv"
 expect classes_no_json fail "missing.json: cannot read the paths" $classes "$cases/failing_classes/missing.tsv"
+class_session="openroad -no_init -no_splash -threads 1 -exit $project/scripts/failing_classes.tcl"
+expect classes_no_database fail "failing_classes: FAIL: cannot read .*/missing.odb" \
+  env CLASS_ODB="$work/missing.odb" CLASS_CORNER=SS CLASS_MODE=func CLASS_CHECK=setup CLASS_TSV="$work/classes.tsv" $class_session
+expect classes_bad_corner fail "failing_classes: FAIL: CLASS_CORNER is TT, not SS or FF" \
+  env CLASS_ODB="$cases/failing_classes/good.tsv" CLASS_CORNER=TT CLASS_MODE=func CLASS_CHECK=setup CLASS_TSV="$work/classes.tsv" $class_session
 
 hits="python3 $project/scripts/revisit_hits.py"
 expect revisit_good pass "PASS: all 24 minimum_revisit covers hit" $hits "$cases/revisit_hits/good.dat"
