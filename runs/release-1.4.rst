@@ -100,6 +100,10 @@ tables, IR at peak activity (VDD 0.575%, VSS 0.626%), hand-off views read back i
 
 Two mutant patches still carried the bridge patch's earlier comment as context, which a later commit
 had reworded. With their context updated (commit after 6fba275) all five mutants were caught on the
-same RTL, the last one only at 0.888 ns. The twelve further DRC draws were not run on the grade's
-layout.
+same RTL, the last one only at 0.888 ns. ``make drc-draws`` with the grade's configuration then drew
+seeds 1 to 12 on the same GDS: every draw passed with 0 markers beyond a stock block's, and together
+with sign-off's draw they reached 190 of the die's 242 windows::
+
+    drc_windows: 190 of 242 windows drawn (78.5%), 22 x 11 of 9.548 um
+    drc_windows: PASS
 
