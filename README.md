@@ -69,8 +69,9 @@ setup miss and its unrecorded figures.
 
 - The 1.2 GHz grade: setup (-23.8 ps, 29 endpoints), the AHB pin positions and order, and one net's
   slew at FF, as above. A later clock on the accumulate registers (run 1200-c) took 25 ps from the
-  worst class at global route and is not in the released flow. Sign-off's mutant draw on its RTL left one new survivor, `bridge_ack` stuck at 1
-  in the patched bridge, which shows only where the acknowledge comes after the third request cycle.
+  worst class at global route and is not in the released flow. Sign-off's mutant draw on its RTL
+  left one new survivor, `bridge_ack` stuck at 1 in the patched bridge, which shows only where the
+  acknowledge comes after the third request cycle.
 - All 8,064 flops stay at LVT, 4,865 of them with more than 100 ps of setup slack. Another flavor
   moves the mean clock arrival that the port budgets count from, and `core_rst_n` has +0.2 ps against
   it (run leakage-1). The flops hold about 21 uW of the 54.7 uW at TT.
