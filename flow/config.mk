@@ -49,6 +49,15 @@ export ABC_CLOCK_PERIOD_IN_PS = $(MANGROVE_CORE_PERIOD)
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# Map the four accumulate stages apart from the rest in the 1.2 GHz grade
+# ABC maps the flat design for the delay of its one slowest path and then recovers area on every
+# path up to that delay, so the energy adds came out 23 cells deep. Kept as modules, each stage is
+# mapped for its own slowest path (energy add 504 ps against 751 ps, no wires). Slang names each
+# instance's module, hence the four names.
+ifeq ($(FLOW_VARIANT),1200)
+export SYNTH_KEEP_MODULES = $(foreach lane,0 1 2 3,srch_accumulate$$mangrove_srch.u_core.u_accumulate_$(lane))
+endif
+
 # Floorplan
 # The outline at RTL freeze: 2:1 at 53% starting utilization, the core on whole rows and sites
 # within a 1.08 um margin. The two targets stay for the floorplan check.
@@ -95,6 +104,11 @@ export RESET_CLOCK_EARLY_PS = 30
 export RESET_CLOCK_BUFFERS = BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L
 export RESET_DELAY_CELLS = BUFx2_ASAP7_75t_SL
 export SETUP_SLACK_MARGIN = 10
+endif
+
+# The 1.2 GHz grade's pins are the 1.125 GHz layout's (make grade-pin-file writes them).
+ifeq ($(FLOW_VARIANT),1200)
+export MANGROVE_PIN_FILE = $(FLOW_DIR)/pins_1125.tcl
 endif
 
 # Repair slew to 20% below the Liberty limit. One 80-load net ended at 330 ps against 320 ps after

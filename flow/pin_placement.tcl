@@ -1,5 +1,14 @@
 # Pin placement by interface
 
+# Take every pin from a pin file where one is given
+# The 1.2 GHz grade takes the 1.125 GHz layout's pins this way, so that both fit one place on the
+# chip. The placer then finds no pin left to place.
+if {[info exists ::env(MANGROVE_PIN_FILE)] && $::env(MANGROVE_PIN_FILE) ne ""} {
+  source $::env(MANGROVE_PIN_FILE)
+  puts "Pin placement: every pin from $::env(MANGROVE_PIN_FILE)"
+  return
+}
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]

@@ -63,7 +63,8 @@ unit_attribution::index_units
 
 proc unit_attribution::unit_of {name} {
   variable unit_of_key
-  set path [regsub -all {\[[^]]*\]} [string map {\\ {}} $name] {}]
+  # A module kept whole in synthesis adds a hierarchy level, written with a slash.
+  set path [regsub -all {\[[^]]*\]} [string map {\\ {} / .} $name] {}]
   set parts [split $path .]
   foreach depth {2 1} {
     if {[llength $parts] > $depth} {
