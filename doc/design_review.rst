@@ -194,4 +194,6 @@ testbench run or layout check that shows it.
        the four-state run on the patched RTL, and the grade's sign-off (equivalence, RTL checks, bench
        and mutants on the patched design). Sign-off's mutant draw left ``bridge_ack`` stuck at 1 in
        the patched condition as a survivor, since at both periods the acknowledge never comes after
-       the third request cycle; it still needs a test where it does
+       the third request cycle. ``make grade-bridge-proof`` now proves the acknowledge condition on the
+       patched bridge with free inputs, and ``make grade-mutants`` runs it before the bench, so that
+       mutant (``ack_stuck_high``) is caught by a counterexample

@@ -206,12 +206,21 @@ applied. Each ``grade-`` target below writes that copy first.
      - After ``make grade-signoff``, the floorplan and scan check, scan shift, SLVT share, capture
        timing, register-file port slack, the IR map and timing tables (``build/tables_1200``), the
        hand-off views and their read-back (``build/handoff_1200``), the power split, the four-state
-       run on the patched RTL, the locked bench at 0.820 ns and ``make grade-mutants``. The drop at
+       run on the patched RTL, the locked bench at 0.820 ns, ``make grade-pin-file-check``,
+       ``make grade-bridge-proof`` and ``make grade-mutants``. The drop at
        peak activity with the scaled macro power runs beside them, logged in
        ``build/ir_peak_1200.log``.
+   * - ``make grade-pin-file``
+     - Writes ``flow/pins_1125.tcl``, the grade's pins, from the base layout's final database
+   * - ``make grade-pin-file-check``
+     - Compares ``flow/pins_1125.tcl`` with the pins of the base layout in this build
+   * - ``make grade-bridge-proof``
+     - The proof of the patched bridge's acknowledge condition (``formal/grade_bridge.sby``) with every
+       input free. A counterexample, an error, a time-out or an undecided proof fails.
    * - ``make grade-mutants``
-     - The bench on each mutant of the patched bridge in ``tests/cases/grade_1200_mutants``, at
-       0.820 ns and then at 0.888 ns. It fails when a mutant survives both or does not build.
+     - The bridge proof and the bench on each mutant of the patched bridge in
+       ``tests/cases/grade_1200_mutants``, the bench at 0.820 ns and then at 0.888 ns. It fails when a
+       mutant survives both or does not build.
    * - ``make bench-period``
      - Every run of the locked bench with ``core_clk`` at ``BENCH_PERIOD_NS`` (0.820 by default), built
        with Verilator, with the symbol latency and the workload's hypotheses per cycle checked.
@@ -314,6 +323,12 @@ only when the copy changes exactly where its source did.
    * - ``make grade-mutants-failing``
      - A mutant of the patched bridge that changes nothing, which must survive and fail
        ``make grade-mutants``
+   * - ``make grade-bridge-proof-failing``
+     - The patched bridge with the acknowledge stuck at 1 in its condition, on which the bridge proof
+       must end with a counterexample
+   * - ``make grade-pin-file-failing``
+     - A missing database, and a pin file with one pin moved by two tracks, each of which
+       ``make grade-pin-file-check`` must fail
    * - ``make bench-period-failing``
      - A period that is not a number, a 4 ns core clock, a design description with an unknown run and
        one without the workload, a latency limit of 7 cycles, at least 64.5 hypotheses per cycle, a

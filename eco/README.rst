@@ -9,3 +9,12 @@ AHB-Lite slave) gives. The patch makes the bridge take the acknowledge only once
 been up for three fabric cycles. You build the patched copy in ``build/grade_1200_rtl/rtl`` with
 ``make grade-rtl``, which every step of the grade runs first and which fails if the patch does not
 apply cleanly to ``rtl/``.
+
+``make grade-bridge-proof`` proves the patched ``bus_bridge_fabric`` with every input free
+(``formal/grade_bridge.sby``, ``abc pdr``): an access ends without the core in reset only in a cycle
+where the acknowledge is high and the request has been up for three cycles, it does end then, and
+``done`` rises with no request up only to refuse an access while the core is in reset.
+``make grade-mutants`` runs this proof on each mutant of the patch before the bench and counts a
+counterexample as a catch, which is how ``ack_stuck_high`` is caught, since in the bench the
+acknowledge always comes by the third request cycle. ``make grade-bridge-proof-failing`` checks that
+the proof gives a counterexample on that mutant.

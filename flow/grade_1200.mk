@@ -33,6 +33,22 @@ GRADE_MUTANT_PERIODS := $(GRADE_BENCH_PERIOD_NS) 0.888
 GRADE_MUTANTS ?= $(sort $(wildcard tests/cases/grade_1200_mutants/*.patch))
 GRADE_MUTANT_WORK ?= build/grade_mutants
 
+# Proof of the patched bridge's acknowledge condition
+# formal/grade_bridge.sby holds bus_bridge_fabric, with every input free, to the condition of the
+# interface: an access ends without the core in reset only on the acknowledge once the request has
+# been up three cycles, and does end then. Each mutant runs it on its own copy before the bench.
+GRADE_BRIDGE_PROOF_WORK ?= build/grade_bridge_proof
+GRADE_BRIDGE_MUTANT ?= tests/cases/grade_1200_mutants/ack_stuck_high.patch
+
+.PHONY: grade-bridge-proof grade-bridge-proof-failing grade-pin-file grade-pin-file-check grade-pin-file-failing
+
+# Pin file of the grade, written from the 1.125 GHz layout's final database
+GRADE_PIN_FILE := flow/pins_1125.tcl
+GRADE_PIN_SOURCE = $(FLOW_WORK)/results/asap7/mangrove_srch/base/6_final.odb
+GRADE_PIN_SOURCE_NAME := the 1.125 GHz layout (release 1.3)
+grade_pin_file = PIN_SOURCE_ODB=$(1) PIN_FILE=$(2) PIN_SOURCE_NAME="$(GRADE_PIN_SOURCE_NAME)" \
+  openroad -no_init -no_splash -threads 1 -exit scripts/pin_file.tcl
+
 .PHONY: grade-rtl grade-rtl-failing grade-rtl-dates grade-flow grade-place grade-early grade-check-floorplan \
   grade-signoff grade-checks grade-mutants grade-mutants-failing
 
@@ -41,6 +57,16 @@ GRADE_MUTANT_WORK ?= build/grade_mutants
 # file name counts as a failure.
 grade_apply = { patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(2) <$(1) >$(3) 2>&1 \
   && ! grep -v '^patching file ' $(3) >/dev/null; }
+
+# Run the bridge proof on a copy of the bridge in a fresh folder: $(1) bus_bridge_fabric.sv, $(2) folder
+# Sets proof to the status that sby wrote: PASS, FAIL for a counterexample, TIMEOUT, UNKNOWN, ERROR,
+# or none when sby wrote none.
+grade_bridge_prove = rm -rf $(2); mkdir -p $(2); \
+  cp formal/grade_bridge.sby formal/grade_bridge_harness.sv $(2)/ && cp $(1) $(2)/bus_bridge_fabric.sv \
+  && (cd $(2) && sby -f grade_bridge.sby >sby.log 2>&1); \
+  proof=$$(awk '{ print $$1; exit }' $(2)/grade_bridge/status 2>/dev/null); proof=$${proof:-none}
+# The assertions that a counterexample of the proof in $(1) breaks, one a line
+grade_bridge_failed = grep -hs 'Assert failed in ' $(1)/sby.log | sed 's/.*Assert failed in [^:]*: */  counterexample to /' | sort -u
 
 # Copy of the RTL with the grade's patch
 # A file is written only when its content changes, because ORFS and make go by dates: an unchanged
@@ -121,16 +147,23 @@ grade-checks: grade-rtl
 	$(MAKE) xcheck OWN_WORK=$(CURDIR)/build/own_1200 XCHECK_RTL=$(CURDIR)/$(GRADE_RTL) || status=1; \
 	$(MAKE) bench-period BENCH_PERIOD_NS=$(GRADE_BENCH_PERIOD_NS) BENCH_DESIGN=$(CURDIR)/$(GRADE_DESIGN) \
 	  BENCH_WORK=build/bench_period_1200 || status=1; \
+	$(MAKE) grade-pin-file-check || status=1; \
+	$(MAKE) grade-bridge-proof || status=1; \
 	$(MAKE) grade-mutants || status=1; \
 	wait $$peak || status=1; \
 	grep '^ir-peak\|^ir_result\|FAIL' build/ir_peak_1200.log; \
 	exit $$status
 
-# Bench at the grade's margin on each mutant of the patched copy, every one of which it must fail
-# A mutant that Verilator cannot build is not counted as caught.
+# Bridge proof, then bench at the grade's margin, on each mutant of the patched copy, every one of
+# which must be caught
+# A counterexample of the proof or a failing bench catches the mutant. The bench runs on every
+# mutant, so that its own catches stay counted, and a mutant that Verilator cannot build is not
+# counted as caught.
 grade-mutants: grade-rtl
 	@test -n "$(GRADE_MUTANTS)" || { echo "grade-mutants: FAIL: no mutants"; exit 1; }
 	@status=0; \
+	by_proof=0; \
+	by_bench=0; \
 	for mutant in $(GRADE_MUTANTS); do \
 	  name=$$(basename $$mutant .patch); \
 	  work=$(GRADE_MUTANT_WORK)/$$name; \
@@ -145,6 +178,17 @@ grade-mutants: grade-rtl
 	  fi; \
 	  echo "grade-mutants: $$name: $$(head -1 $$mutant)"; \
 	  caught=0; \
+	  from=$$(date +%s); \
+	  $(call grade_bridge_prove,$$work/source/$(GRADE_RTL)/bus_bridge_fabric.sv,$$work/proof); \
+	  seconds=$$(($$(date +%s) - from)); \
+	  if [ "$$proof" = FAIL ]; then \
+	    $(call grade_bridge_failed,$$work/proof); \
+	    echo "grade-mutants: $$name caught by the bridge proof in $$seconds s"; \
+	    caught=1; \
+	    by_proof=$$((by_proof + 1)); \
+	  elif [ "$$proof" != PASS ]; then \
+	    echo "grade-mutants: $$name: the bridge proof ended $$proof, see $$work/proof/sby.log"; \
+	  fi; \
 	  for period in $(GRADE_MUTANT_PERIODS); do \
 	    from=$$(date +%s); \
 	    BENCH_DESIGN=$(GRADE_DESIGN) BENCH_SOURCE=$$work/source BENCH_WORK=$$work/bench BENCH_OBJ=$$work/obj \
@@ -158,17 +202,49 @@ grade-mutants: grade-rtl
 	      break; \
 	    elif [ $$bench -ne 0 ]; then \
 	      grep '^bench_period: FAIL: ' $$work/bench_$$period.log | sed 's/, see .*//; s/^bench_period: FAIL: /  /'; \
-	      echo "grade-mutants: $$name caught at $$period ns in $$seconds s"; \
+	      echo "grade-mutants: $$name caught by the bench at $$period ns in $$seconds s"; \
 	      caught=1; \
+	      by_bench=$$((by_bench + 1)); \
 	      break; \
 	    fi; \
 	  done; \
 	  if [ $$caught -eq 0 ]; then \
-	    echo "grade-mutants: FAIL: $$name survived the bench at $(GRADE_MUTANT_PERIODS) ns, see $$work"; \
+	    echo "grade-mutants: FAIL: $$name survived the bridge proof and the bench at $(GRADE_MUTANT_PERIODS) ns, see $$work"; \
 	    status=1; \
 	  fi; \
 	done; \
-	test $$status -eq 0 && echo "grade-mutants: PASS, the bench failed on all $(words $(GRADE_MUTANTS)) mutants"
+	test $$status -eq 0 && echo "grade-mutants: PASS, the bridge proof or the bench failed on all $(words $(GRADE_MUTANTS)) mutants, the proof on $$by_proof and the bench on $$by_bench"
+
+# Bridge proof on the patched copy, which must pass: a counterexample, an error, a time-out or an
+# undecided proof fails
+grade-bridge-proof: grade-rtl
+	@$(call grade_bridge_prove,$(GRADE_RTL)/bus_bridge_fabric.sv,$(GRADE_BRIDGE_PROOF_WORK)/patched); \
+	if [ "$$proof" = PASS ]; then \
+	  echo "grade-bridge-proof: PASS, $(GRADE_RTL)/bus_bridge_fabric.sv takes the acknowledge as specified"; \
+	else \
+	  tail -5 $(GRADE_BRIDGE_PROOF_WORK)/patched/sby.log 2>/dev/null; \
+	  $(call grade_bridge_failed,$(GRADE_BRIDGE_PROOF_WORK)/patched); \
+	  [ "$$proof" = FAIL ] && proof="with a counterexample"; \
+	  echo "grade-bridge-proof: FAIL: the proof ended $$proof, see $(GRADE_BRIDGE_PROOF_WORK)/patched/sby.log"; \
+	  exit 1; \
+	fi
+
+# Write the pin file from the base layout
+grade-pin-file:
+	$(call grade_pin_file,$(GRADE_PIN_SOURCE),$(GRADE_PIN_FILE))
+
+# Compare the committed pin file with one written from the base layout of this build
+grade-pin-file-check:
+	@mkdir -p build/grade_pin_file
+	@$(call grade_pin_file,$(GRADE_PIN_SOURCE),build/grade_pin_file/pins.tcl) >build/grade_pin_file/check.log 2>&1 || \
+	  { cat build/grade_pin_file/check.log; echo "grade-pin-file-check: FAIL: no pin file from $(GRADE_PIN_SOURCE)"; exit 1; }
+	@if cmp -s build/grade_pin_file/pins.tcl $(GRADE_PIN_FILE); then \
+	  echo "grade-pin-file-check: PASS, $(GRADE_PIN_FILE) holds the pins of $(GRADE_PIN_SOURCE)"; \
+	else \
+	  diff $(GRADE_PIN_FILE) build/grade_pin_file/pins.tcl | head -10; \
+	  echo "grade-pin-file-check: FAIL: $(GRADE_PIN_FILE) differs from the pins of $(GRADE_PIN_SOURCE)"; \
+	  exit 1; \
+	fi
 
 # Failing cases
 # Patches that are not clean against rtl/, which must fail and leave the copy alone
@@ -225,3 +301,34 @@ grade-mutants-failing:
 	  cat $(GRADE_MUTANT_WORK)/failing.log; \
 	  test $$status -ne 0 && grep -q '^grade-mutants: FAIL: at_least_three survived' $(GRADE_MUTANT_WORK)/failing.log
 	@echo "grade-mutants-failing: the equivalent mutant survived and grade-mutants failed, as it must"
+
+# A database that is missing, and a pin file with one pin moved by two tracks
+grade-pin-file-failing:
+	@mkdir -p build/grade_pin_file
+	@$(MAKE) --no-print-directory grade-pin-file-check GRADE_PIN_SOURCE=build/grade_pin_file/missing.odb; \
+	  test $$? -ne 0 || { echo "grade-pin-file-failing: FAIL: a missing database passed"; exit 1; }
+	@sed 's/-location {182.508 /-location {182.700 /' $(GRADE_PIN_FILE) >build/grade_pin_file/moved.tcl
+	@! cmp -s build/grade_pin_file/moved.tcl $(GRADE_PIN_FILE) || { echo "grade-pin-file-failing: FAIL: no pin moved"; exit 1; }
+	@$(MAKE) --no-print-directory grade-pin-file-check GRADE_PIN_FILE=build/grade_pin_file/moved.tcl; \
+	  test $$? -ne 0 || { echo "grade-pin-file-failing: FAIL: a moved pin passed"; exit 1; }
+	@echo "grade-pin-file-failing: both bad inputs failed, as they must"
+
+# The bridge with the acknowledge stuck at 1 in the patched condition, on which the proof must give
+# a counterexample to the acknowledge condition
+grade-bridge-proof-failing: grade-rtl
+	@work=$(GRADE_BRIDGE_PROOF_WORK)/failing; \
+	rm -rf $$work; \
+	mkdir -p $$work/source; \
+	cp -r $(GRADE_RTL) $$work/source/rtl; \
+	if ! $(call grade_apply,$(GRADE_BRIDGE_MUTANT),$$work/source,$$work/patch.log); then \
+	  cat $$work/patch.log; \
+	  echo "grade-bridge-proof-failing: FAIL: $(GRADE_BRIDGE_MUTANT) does not apply cleanly to $(GRADE_RTL)"; \
+	  exit 1; \
+	fi; \
+	$(call grade_bridge_prove,$$work/source/rtl/bus_bridge_fabric.sv,$$work/proof); \
+	$(call grade_bridge_failed,$$work/proof); \
+	if [ "$$proof" != FAIL ] || ! grep -q 'Assert failed in [^:]*: ack_early$$' $$work/proof/sby.log; then \
+	  echo "grade-bridge-proof-failing: FAIL: the proof ended $$proof on $(GRADE_BRIDGE_MUTANT), not with a counterexample to ack_early, see $$work/proof/sby.log"; \
+	  exit 1; \
+	fi; \
+	echo "grade-bridge-proof-failing: the proof gave a counterexample to ack_early on $(notdir $(GRADE_BRIDGE_MUTANT)), as it must"
