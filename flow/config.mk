@@ -49,13 +49,16 @@ export ABC_CLOCK_PERIOD_IN_PS = $(MANGROVE_CORE_PERIOD)
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
-# Map the four accumulate stages apart from the rest in the 1.2 GHz grade
+# Map the accumulate stages, the fingers and the combiner apart from the rest in the 1.2 GHz grade
 # ABC maps the flat design for the delay of its one slowest path and then recovers area on every
-# path up to that delay, so the energy adds came out 23 cells deep. Kept as modules, each stage is
-# mapped for its own slowest path (energy add 504 ps against 751 ps, no wires). Slang names each
-# instance's module, hence the four names.
+# path up to that delay, so the energy adds came out 23 cells deep at 751 ps (no wires). Kept as
+# modules, each is mapped for its own slowest path: the energy adds take 504 ps and the slowest
+# path of the design 653 ps, for 4% more cell area. Slang names each instance's module, hence one
+# name for each instance.
 ifeq ($(FLOW_VARIANT),1200)
-export SYNTH_KEEP_MODULES = $(foreach lane,0 1 2 3,srch_accumulate$$mangrove_srch.u_core.u_accumulate_$(lane))
+export SYNTH_KEEP_MODULES = $(foreach lane,0 1 2 3,srch_accumulate$$mangrove_srch.u_core.u_accumulate_$(lane)) \
+  $(foreach finger,0 1 2 3,fngr_finger$$mangrove_srch.u_fingers.g_finger[$(finger)].u_finger) \
+  fngr_combiner$$mangrove_srch.u_fingers.u_combiner
 endif
 
 # Floorplan
@@ -106,9 +109,11 @@ export RESET_DELAY_CELLS = BUFx2_ASAP7_75t_SL
 export SETUP_SLACK_MARGIN = 10
 endif
 
-# The 1.2 GHz grade's pins are the 1.125 GHz layout's (make grade-pin-file writes them).
+# The 1.2 GHz grade's pins are the 1.125 GHz layout's (make grade-pin-file writes them). Its nets
+# are split above 32 loads (flow/floorplan.tcl).
 ifeq ($(FLOW_VARIANT),1200)
 export MANGROVE_PIN_FILE = $(FLOW_DIR)/pins_1125.tcl
+export MANGROVE_MAX_FANOUT = 32
 endif
 
 # Repair slew to 20% below the Liberty limit. One 80-load net ended at 330 ps against 320 ps after
