@@ -20,6 +20,7 @@ RUN_NAME ?= signoff
 PYTHON_EXE ?= python3
 
 .PHONY: ci bench mutants coverage revisit place early check-floorplan place-grades rf-slack signoff base-signoff \
+  synth-paths synth-paths-failing \
   base-checks ir-map tables drc-draws clean eco-signoff eco-signoff-run eco-checks place-grades-failing worst-paths-failing
 
 # Function: lock, design description and the twelve bench runs
@@ -161,6 +162,28 @@ tables:
 	  WORST_FF_SPEF=$(TABLES_SIGNOFF)/parasitics/FF.spef WORST_PATCHED_DIR=$(TABLES_SIGNOFF)/liberty \
 	  WORST_TABLE=$(TABLES_OUT)/worst_paths.txt WORST_WORK=$(TABLES_OUT)/worst_paths WORST_RUN=$(RUN_NAME) \
 	  tclsh scripts/worst_paths.tcl
+
+# Endpoints with the least slack in the synthesized netlist, timed on one clock with no wires
+# SYNTH_PATHS_NETLIST selects another netlist, FLOW_VARIANT the period.
+SYNTH_PATHS_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+synth_paths = SYNTH_NETLIST=$(1) SYNTH_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM SYNTH_PATH_COUNT=$(or $(SYNTH_PATH_COUNT),10) \
+  SYNTH_PATHS_TO='$(SYNTH_PATHS_TO)' \
+  sta -no_splash -exit scripts/synth_paths.tcl
+synth-paths:
+	@mkdir -p build/synth_paths
+	@$(call synth_paths,$(SYNTH_PATHS_NETLIST)) >build/synth_paths/sta.log 2>&1; status=$$?; \
+	  grep -v '^Warning' build/synth_paths/sta.log; exit $$status
+
+# A missing netlist and a period that is not a number, each of which must fail
+synth-paths-failing:
+	@mkdir -p build/synth_paths
+	@$(call synth_paths,build/synth_paths/missing.v) >build/synth_paths/missing.log 2>&1; \
+	  test $$? -ne 0 && grep '^synth_paths: FAIL' build/synth_paths/missing.log || \
+	  { echo "synth-paths-failing: FAIL: a missing netlist passed"; exit 1; }
+	@MANGROVE_CORE_PERIOD=fast $(call synth_paths,$(SYNTH_PATHS_NETLIST)) >build/synth_paths/period.log 2>&1; \
+	  test $$? -ne 0 && grep '^synth_paths: FAIL' build/synth_paths/period.log || \
+	  { echo "synth-paths-failing: FAIL: a period of 'fast' passed"; exit 1; }
+	@echo "synth-paths-failing: both bad inputs failed, as they must"
 
 # Bad inputs that the worst path excerpt must refuse
 worst-paths-failing:

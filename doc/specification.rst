@@ -1709,10 +1709,10 @@ bounds from it in every mode. Make sets the period from the flow variant (833 ps
 mode. The file stops with an error when the variable is missing or not a number, so no step falls
 back to a period of its own.
 
-The grade is synthesized again, because ABC maps the logic against the period, and it is built in its
-own results folder (``build/flow/results/asap7/mangrove_srch/1200``). Run 1200-trial took the frozen
-RTL through global route with the base flow and only the period changed. Its failing endpoints led to
-the settings below, which ``flow/config.mk`` sets for variant 1200 alone.
+The grade is synthesized again and built in its own results folder
+(``build/flow/results/asap7/mangrove_srch/1200``). Run 1200-trial took the frozen RTL through global
+route with the base flow and only the period changed. Its failing endpoints, and those of the runs
+after it, led to the settings below, which ``flow/config.mk`` sets for variant 1200 alone.
 
 .. list-table::
    :header-rows: 1
@@ -1722,12 +1722,16 @@ the settings below, which ``flow/config.mk`` sets for variant 1200 alone.
      - 1.125 GHz
      - 1.2 GHz
      - Reason
-   * - ``ABC_CLOCK_PERIOD_IN_PS``
-     - 888
-     - 750
-     - Mapped at 833 ps, the finger pair sums became 24-bit ripple-carry chains of MAJ cells, every
-       cell already SLVT, and the paths from the fingers to the combiner missed by 20.1 ps after
-       global route. Mapped for 750 ps, ABC builds faster adders. The constraints stay at 833 ps.
+   * - ``SYNTH_KEEP_MODULES``
+     - 
+     - the four ``srch_accumulate``, the four ``fngr_finger`` and ``fngr_combiner``
+     - ABC maps the flat netlist for the delay of its one slowest path and then recovers area on every
+       other path up to that delay. The energy adds and the finger sums came out as ripple-carry
+       chains 23 to 25 cells deep, all SLVT after repair, and missed by up to 38.8 ps after global
+       route (run 1200-b). Kept as modules, each is mapped for its own slowest path, and the
+       netlist's slowest path at SS without wires falls from 752 to 653 ps for 4% more cell area
+       (run 1200-d). The period given to ABC changes nothing, because the flow's ABC script has no
+       delay target (run 1200-a).
    * - ``SETUP_SLACK_MARGIN``
      - 0
      - 10 ps
@@ -1741,6 +1745,17 @@ the settings below, which ``flow/config.mk`` sets for variant 1200 alone.
      - LVT and SLVT ``BUFx2``
      - SLVT ``BUFx2``
      - One delay cell on the early clock, see Reset entry
+   * - ``MANGROVE_PIN_FILE``
+     - 
+     - ``flow/pins_1125.tcl``
+     - Every pin is placed as in the 1.125 GHz layout, from a file that ``make grade-pin-file`` writes
+       from that layout's final database. The pin placer would otherwise choose positions inside
+       each pin region from the placement (57 AHB pins up to 16 um away in run release-1.4).
+   * - ``MANGROVE_MAX_FANOUT``
+     - 
+     - 32
+     - A 90-load net passed repair at 80% of the 320 ps slew limit on global-route wires and ended at
+       334 ps at FF once routed (run release-1.4). The limit goes into the flow's constraints only.
 
 ``make signoff`` builds the grade beside the base flow, signs it off once both flows are done and then
 runs the grade's own checks, described in *Running the flow and the checks*.
