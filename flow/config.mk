@@ -110,10 +110,12 @@ export SETUP_SLACK_MARGIN = 10
 endif
 
 # The 1.2 GHz grade's pins are the 1.125 GHz layout's (make grade-pin-file writes them). Its nets
-# are split above 32 loads (flow/floorplan.tcl).
+# are split above 32 loads (flow/floorplan.tcl), and each synchronizer stage is placed beside the
+# stage that it feeds before the clock tree (flow/pre_cts.tcl).
 ifeq ($(FLOW_VARIANT),1200)
 export MANGROVE_PIN_FILE = $(FLOW_DIR)/pins_1125.tcl
 export MANGROVE_MAX_FANOUT = 32
+export MANGROVE_SYNC_TOGETHER = 1
 endif
 
 # Repair slew to 20% below the Liberty limit. One 80-load net ended at 330 ps against 320 ps after

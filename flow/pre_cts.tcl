@@ -52,3 +52,63 @@ foreach inst [$block getInsts] {
   puts [format "Clock tree: %s moved to (%.2f, %.2f) and taken off the clock" [$gate getName] \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+
+# Place each synchronizer stage beside the stage that it feeds, where a grade asks for it
+# In run 1200-d the placer drew the first stage of u_core_reset_status_sync 80 um away from the
+# second, toward the core reset tree that feeds it, and its clock pin ended at 83 ps of slew at TT
+# against sign-off's 60 ps. The stage's data input is bounded by a core period with more than
+# 400 ps to spare, so the long wire moves to where it costs nothing. The clock tree step legalizes.
+# Synthesis maps the flops with an inverted output, so the path to the next stage can pass an
+# inverter and a repair buffer.
+proc next_sync_stage {inst synchronizer} {
+  set frontier [list $inst]
+  for {set level 0} {$level < 4} {incr level} {
+    set reached {}
+    foreach cell $frontier {
+      foreach output [$cell getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+          set load [$iterm getInst]
+          if {[string match "$synchronizer.stage*" [$load getName]]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+              return $load
+            }
+            continue
+          }
+          set inputs 0
+          foreach pin [$load getITerms] {
+            if {[$pin isInputSignal]} {
+              incr inputs
+            }
+          }
+          if {$inputs == 1 && [$iterm isInputSignal]} {
+            lappend reached $load
+          }
+        }
+      }
+    }
+    set frontier $reached
+  }
+  return ""
+}
+
+if {[info exists ::env(MANGROVE_SYNC_TOGETHER)] && $::env(MANGROVE_SYNC_TOGETHER)} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(.*_sync)\.stage} $name -> synchronizer]} {
+      continue
+    }
+    set next [next_sync_stage $inst $synchronizer]
+    if {$next eq ""} {
+      continue
+    }
+    lassign [$inst getLocation] from_x from_y
+    lassign [$next getLocation] x y
+    set x [expr {$x + [[$next getMaster] getWidth]}]
+    $inst setLocation $x $y
+    puts [format "Clock tree: %s moved %.1f um to beside %s" $name \
+      [ord::dbu_to_microns [expr {abs($x - $from_x) + abs($y - $from_y)}]] [$next getName]]
+  }
+}
