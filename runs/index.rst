@@ -232,6 +232,17 @@ Area is the standard-cell area without macros.
      - not counted
      - not counted
      - :doc:`1200-c`
+   * - 1200-d
+     - as 1200-a
+     - sign-off; accumulate stages, fingers and combiner kept as modules in synthesis, pins from the 1.125 GHz layout, fanout limit 32; SIGNOFF FAIL on one clock pin's slew at TT (83.3 ps against 60)
+     - +23.2 func SS; core_rst_n +33.0
+     - 0
+     - +6.2 func and shift FF (core_rst_n)
+     - 0
+     - 0 deck markers beyond a stock block in 49 of 242 windows
+     - 72,315
+     - 9,691
+     - :doc:`1200-d`
    * - release-1.4
      - as trial-24 (1.125 GHz); with the bridge patch (1.2 GHz)
      - make signoff, clean checkout of b111cea, status 2 (the grade's flow stopped by an outside command, then continued on the same build); 1.125 GHz grade rebuilt unchanged, SIGNOFF PASS for both layouts; 1.2 GHz grade SIGNOFF FAIL (setup, pins, one slew open)
