@@ -189,11 +189,11 @@ testbench run or layout check that shows it.
        bridge accepts the acknowledge only after its request has been up for three fabric cycles,
        which a 2-bit count tracks, so a core-domain access keeps its 5 wait states at every phase. At
        888 ps the count never binds.
-     - the locked bench at 0.815, 0.820, 0.833 and 0.888 ns on the patched RTL,
-       ``make grade-mutants`` (five mutants of the patch, all caught, one of them only at 0.888 ns),
-       the four-state run on the patched RTL, and the grade's sign-off (equivalence, RTL checks, bench
-       and mutants on the patched design). Sign-off's mutant draw left ``bridge_ack`` stuck at 1 in
-       the patched condition as a survivor, since at both periods the acknowledge never comes after
-       the third request cycle. ``make grade-bridge-proof`` now proves the acknowledge condition on the
-       patched bridge with free inputs, and ``make grade-mutants`` runs it before the bench, so that
-       mutant (``ack_stuck_high``) is caught by a counterexample
+     - the locked bench at 0.815, 0.820, 0.833 and 0.888 ns on the patched RTL, the four-state run on
+       the patched RTL, the grade's sign-off (equivalence, RTL checks, bench and mutants on the
+       patched design), and ``make grade-bridge-proof``, which proves the acknowledge condition on
+       the patched bridge with every input free. ``make grade-mutants`` runs the proof and the bench
+       on six mutants of the patch. The proof catches all six, and the bench five, one of them only
+       at 0.888 ns. The sixth (``ack_stuck_high``) is sign-off's survivor with ``bridge_ack`` stuck
+       at 1 in the patched condition, which the bench cannot see because the acknowledge never comes
+       after the third request cycle

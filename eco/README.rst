@@ -14,7 +14,7 @@ apply cleanly to ``rtl/``.
 (``formal/grade_bridge.sby``, ``abc pdr``): an access ends without the core in reset only in a cycle
 where the acknowledge is high and the request has been up for three cycles, it does end then, and
 ``done`` rises with no request up only to refuse an access while the core is in reset.
-``make grade-mutants`` runs this proof on each mutant of the patch before the bench and counts a
-counterexample as a catch, which is how ``ack_stuck_high`` is caught, since in the bench the
+``make grade-mutants`` runs this proof and the bench on each mutant of the patch, and either one
+failing catches the mutant. The proof is what catches ``ack_stuck_high``, since in the bench the
 acknowledge always comes by the third request cycle. ``make grade-bridge-proof-failing`` checks that
 the proof gives a counterexample on that mutant.
