@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
 # In run 1200-d the placer drew the first stage of u_core_reset_status_sync 80 um away from the
 # second, toward the core reset tree that feeds it, and its clock pin ended at 83 ps of slew at TT
 # against sign-off's 60 ps. The stage's data input is bounded by a core period with more than
-# 400 ps to spare, so the long wire moves to where it costs nothing. The clock tree step legalizes.
+# 400 ps to spare, so the long wire moves to where it costs nothing.
 # Synthesis maps the flops with an inverted output, so the path to the next stage can pass an
 # inverter and a repair buffer.
 proc next_sync_stage {inst synchronizer} {
@@ -111,4 +111,8 @@ if {[info exists ::env(MANGROVE_SYNC_TOGETHER)] && $::env(MANGROVE_SYNC_TOGETHER
     puts [format "Clock tree: %s moved %.1f um to beside %s" $name \
       [ord::dbu_to_microns [expr {abs($x - $from_x) + abs($y - $from_y)}]] [$next getName]]
   }
+
+  # Legalize before the tree is built
+  # A stage left on another cell's site lost its clock pin's connection in the tree builder.
+  detailed_placement
 }
