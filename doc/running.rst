@@ -244,6 +244,10 @@ Reports and hand-off
      - Timing by mode, corner and clock, with each endpoint under the clock that reaches its cell,
        and the ten worst setup paths at SS and hold paths at FF, from the last full sign-off
        (``TABLES_PAGE=doc/signoff_timing.rst`` also rewrites the generated part of that page)
+   * - ``make synth-paths``
+     - The endpoints with the least slack in the synthesized netlist of ``FLOW_VARIANT``, timed on one
+       clock at SS with no wires, which is how ABC sees them. ``SYNTH_PATHS_NETLIST`` selects another
+       netlist, ``SYNTH_PATH_COUNT`` the count and ``SYNTH_PATHS_TO`` a register pattern.
    * - ``scripts/failing_classes.tcl`` and ``scripts/failing_classes.py``
      - The failing endpoints of a flow stage in one-corner sessions, on placement or global-route
        wires, grouped by check and unit with depth, wire share and flavor mix, and the reset entry's
@@ -314,6 +318,8 @@ only when the copy changes exactly where its source did.
      - The worst-path report on the base layout of the last full sign-off with a missing FF SPEF, a
        path count and a period that cannot be read, a SPEF of one net at SS and at FF, and more paths
        than there are endpoints
+   * - ``make synth-paths-failing``
+     - A missing netlist and a period that is not a number
    * - ``make grade-rtl-failing``
      - The grade's patch with a hunk moved by three lines and with other context, each of which must
        fail and leave every file and date of the copy unchanged
