@@ -23,7 +23,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 IR_LAYOUT = IR_ODB=$(IR_RESULTS)/6_final.odb IR_SPEF=$(IR_RESULTS)/6_final.spef IR_SDC=$(IR_RESULTS)/6_1_fill.sdc
-IR_PEAK = $(IR_LAYOUT) IR_CORNER=TT IR_VOLTS=$(IR_SUPPLY) IR_RC=kit IR_SOURCES=pins IR_ACTIVITY=$(IR_WORK)/peak.saif \
+IR_PEAK = $(IR_LAYOUT) IR_CORNER=TT IR_VOLTS=$(IR_SUPPLY) IR_RC=kit IR_SOURCES=pins IR_ACTIVITY=$(IR_WORK)/peak_activity.tcl \
   IR_SCOPE=ir_window/bench/dut IR_MACRO_MW="$(IR_MACROS)" IR_MACRO_MODE=$(IR_MACRO_MODE)
 IR_OPENROAD = openroad -no_init -no_splash -exit
 
@@ -35,8 +35,15 @@ $(IR_WORK)/peak.saif: $(IR_RESULTS)/6_final.v
 	IR_WORK=$(IR_WORK)/activity IR_THREADS=$(IR_THREADS) $(IR_PROJECT)/scripts/ir_activity.sh $< $@.part
 	mv $@.part $@
 
+# The window's activity as a table for each pin
+# OpenSTA's SAIF reader stops on the slash in a net name that a module kept in synthesis leaves in
+# the flat netlist, so the drop reads a Tcl table instead.
+$(IR_WORK)/peak_activity.tcl: $(IR_WORK)/peak.saif $(IR_PROJECT)/scripts/ir_saif_activity.py
+	python3 $(IR_PROJECT)/scripts/ir_saif_activity.py $< ir_window/bench/dut $@.part
+	mv $@.part $@
+
 # Drop of both nets at peak activity, at TT and fed at the M9 pins, with its map
-ir-peak: $(IR_WORK)/peak.saif
+ir-peak: $(IR_WORK)/peak_activity.tcl
 	@echo "ir-peak: run $(IR_RUN) on $(IR_RESULTS)"
 	for file in 6_final.odb 6_final.spef 6_1_fill.sdc; do \
 	  test -r $(IR_RESULTS)/$$file || { echo "ir-peak: FAIL: cannot read $(IR_RESULTS)/$$file"; exit 1; }; \
@@ -60,7 +67,11 @@ ir-peak-missing:
 	  $(IR_PROJECT)/scripts/ir_static.tcl >$(IR_WORK)/missing.log 2>&1; status=$$?; \
 	  grep '^ir_static' $(IR_WORK)/missing.log; \
 	  test $$status -ne 0 && grep -q '^ir_static: FAIL: cannot read .*none.saif' $(IR_WORK)/missing.log
-	@echo "ir-peak-missing: the solve stopped on the missing activity, as it must"
+	python3 $(IR_PROJECT)/scripts/ir_saif_activity.py $(IR_WORK)/missing/none.saif ir_window/bench/dut \
+	  $(IR_WORK)/missing/none.tcl >$(IR_WORK)/missing_table.log 2>&1; status=$$?; \
+	  cat $(IR_WORK)/missing_table.log; \
+	  test $$status -ne 0 && grep -q '^ir_saif_activity: FAIL: cannot read .*none.saif' $(IR_WORK)/missing_table.log
+	@echo "ir-peak-missing: the solve and the activity table stopped on the missing activity, as they must"
 
 # A voltage table cut off in a row
 ir-peak-truncated:
@@ -72,7 +83,7 @@ ir-peak-truncated:
 	@echo "ir-peak-truncated: the result check failed on the cut table, as it must"
 
 # The layout with VSS fed at its westmost strap alone
-ir-peak-one-strap: $(IR_WORK)/peak.saif
+ir-peak-one-strap: $(IR_WORK)/peak_activity.tcl
 	env $(IR_PEAK) IR_EDIT=$(IR_PROJECT)/tests/cases/ir_one_strap.tcl IR_OUT=$(IR_WORK)/one_strap \
 	  $(IR_OPENROAD) -threads $(IR_THREADS) $(IR_PROJECT)/scripts/ir_static.tcl >$(IR_WORK)/one_strap.log 2>&1 \
 	  || { grep '^ir_static\|^ir_one_strap' $(IR_WORK)/one_strap.log; exit 1; }
