@@ -104,12 +104,15 @@ Speed grades
 
 Mangrove-SRCH comes in two speed grades, with ``core_clk`` at 1.125 GHz (0.888 ns) or at 1.2 GHz
 (0.833 ns) and ``fabric_clk`` at 400 MHz in both. These notes describe the 1.125 GHz grade, and this
-section gives what differs for the 1.2 GHz grade. The 1.2 GHz grade is meant as a drop-in for the
-same place on the chip, and its sign-off fails if its outline, ports, pin shapes or pin order differ
-from the 1.125 GHz layout's routed database. In release 1.4 the outline and ports are equal, but 57
-AHB pins on the north edge sit up to 16 um east of the 1.125 GHz layout's and 9 of them in another
-order (run release-1.4), and the grade is not signed off. Don't place it in a 1.125 GHz grade's slot
-until its pins are equal.
+section gives what differs for the 1.2 GHz grade. The 1.2 GHz grade is a drop-in for the same place
+on the chip: its outline, ports, pin shapes and pin order equal the 1.125 GHz layout's, which its
+sign-off checks against that layout's routed database (run release-1.4b). Its pins are placed from
+``flow/pins_1125.tcl``, written from the 1.125 GHz layout.
+
+In the 1.2 GHz grade's netlist, the cells of the accumulate stages, the fingers and the combiner
+carry a slash after their module instance (``u_fingers.g_finger[2].u_finger/u_tracking.late_sum[23]$_DFFE_PP_``),
+because those modules are kept whole in synthesis. Scripts that find its cells by name must allow
+for it.
 
 ``make signoff`` builds the 1.2 GHz grade's views in ``build/handoff_1200/views`` among the grade's
 checks (``make handoff handoff-check FLOW_VARIANT=1200 HANDOFF_WORK=build/handoff_1200``). The

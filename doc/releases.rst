@@ -9,20 +9,25 @@ Each release of Mangrove-SRCH is the layout of one run of ``make signoff`` on a 
 Release 1.4
 -----------
 
-Release 1.4 holds two grades (`Run release-1.4: both grades from a clean checkout
-<../runs/release-1.4.rst>`_, commit b111cea, fast-forwarded to 4752f8d for the grade's open items).
-The 1.125 GHz grade is release 1.3's layout, rebuilt byte for byte in its netlists and DEF, with
-SIGNOFF PASS for the base layout and the leakage recovery and ``--release`` PASS for the latter.
+Release 1.4 holds two grades (`Run release-1.4b: both grades signed off <../runs/release-1.4b.rst>`_,
+commit 5cc3ea1). The 1.125 GHz grade is release 1.3's layout, rebuilt byte for byte in its netlists
+and DEF, with SIGNOFF PASS for the base layout and the leakage recovery.
 
-The 1.2 GHz grade runs ``core_clk`` at 833 ps and is not signed off. Its reset entry is clocked from
-an early branch and passes (+30.4 ps func setup at SS, +13.7 ps shift hold at FF), and its bridge
-keeps 5 wait states for core-domain accesses at every clock phase through a patch of the RTL. It
-misses setup at SS by 23.8 ps on the energy adds of two accumulate stages after three closure
-attempts, its AHB pins differ from the 1.125 GHz layout's, and one net's slew is over at FF. The make
-command ended with status 2, because the grade's flow was stopped from outside after global route
-and then continued on the same build. What changed besides the grade: the README is short, the
-timing table attributes every endpoint to a clock, and the ten worst paths of each grade are
-committed.
+The 1.2 GHz grade runs ``core_clk`` at 833 ps and is signed off: SIGNOFF PASS, and ``--release``
+PASS once its figures were recorded from the same build. Its outline, ports, pins and pin order equal
+the 1.125 GHz layout's. Three changes closed it after the first release attempt (run release-1.4,
+which missed setup by 23.8 ps): the accumulate stages, the fingers and the combiner are kept as
+modules in synthesis, so that ABC maps each for its own slowest path; every pin is placed from a
+file written from the 1.125 GHz layout; and each synchronizer stage is placed beside the stage that
+it feeds. Its reset entry is clocked from an early branch (+33.5 ps func setup at SS, +13.1 ps shift
+hold at FF), and its bridge keeps 5 wait states for core-domain accesses at every clock phase
+through a patch of the RTL, which a proof now covers. The make command ended with status 2, because
+the grade's drop at peak activity could not read its SAIF. The check was fixed and passed on the same
+build.
+
+Run release-1.4, the first attempt, is kept in `its record <../runs/release-1.4.rst>`_. Besides the
+grade, release 1.4 brings a short README, a timing table that attributes every endpoint to a clock,
+and the ten worst paths of each grade.
 
 Release 1.3
 -----------

@@ -1641,8 +1641,7 @@ The grade is to take the same place on the chip as the 1.125 GHz grade. It keeps
 outline, the pin shapes and their order, the macro placement, the power grid, the eight scan chains
 and the symbol latency of exactly 8 cycles. It is flow variant 1200, built from synthesis and signed
 off with ``signoff/mangrove_srch_1200.toml``, whose frozen check holds its ports, pin shapes, pin order
-and outline to the routed 1.125 GHz layout (the AHB pins still differ in release 1.4, see Closure
-and results).
+and outline to the routed 1.125 GHz layout.
 
 Budgets
 ~~~~~~~
@@ -1756,6 +1755,13 @@ after it, led to the settings below, which ``flow/config.mk`` sets for variant 1
      - 32
      - A 90-load net passed repair at 80% of the 320 ps slew limit on global-route wires and ended at
        334 ps at FF once routed (run release-1.4). The limit goes into the flow's constraints only.
+   * - ``MANGROVE_SYNC_TOGETHER``
+     - 
+     - 1
+     - Before the clock tree, each synchronizer stage is placed beside the stage that it feeds and the
+       placement is legalized (``flow/pre_cts.tcl``). In run 1200-d the placer had drawn a first stage
+       113 um toward the core reset tree that feeds it, and its clock pin reached 83.3 ps of slew at
+       TT against sign-off's 60 ps.
 
 ``make signoff`` builds the grade beside the base flow, signs it off once both flows are done and then
 runs the grade's own checks, described in *Running the flow and the checks*.
@@ -1808,7 +1814,7 @@ patched copy, and it catches all five mutants of the patched bridge, one of them
 Closure and results
 ~~~~~~~~~~~~~~~~~~~
 
-Three attempts followed the trial, each judged at the clock tree or global route from the failing
+Four attempts followed the trial, each judged at the clock tree or global route from the failing
 endpoints by class (``scripts/failing_classes.tcl`` and ``.py``):
 
 .. list-table::
@@ -1824,12 +1830,25 @@ endpoints by class (``scripts/failing_classes.tcl`` and ``.py``):
        the reset path
    * - 1200-b
      - Synthesis at 833 ps, reset entry driven from the port buffer
-     - -38.8 ps after global route on the energy adds; run release-1.4 carries this layout
+     - -38.8 ps after global route on the energy adds; run release-1.4 carried this layout
    * - 1200-c
      - Energy registers clocked 34 to 39 ps later (``flow/useful_skew.tcl``), not released
      - -25.1 ps after global route, now on the finger tracking and combiner sums
+   * - 1200-d
+     - Accumulate stages, fingers and combiner kept as modules in synthesis, pins from the 1.125 GHz
+       layout, fanout limit 32
+     - +23.2 ps at sign-off; one clock pin at 83.3 ps of slew at TT on a synchronizer stage placed
+       113 um from its partner
 
-Run release-1.4 signed off the 1.2 GHz layout with these results, against the 1.125 GHz grade of the
+The first three attempts worked on the layout, while the cause lay in the synthesized netlist. ABC
+maps the flat netlist for the delay of its one slowest path and recovers area on every other path up
+to that delay, so the energy adds and the finger sums came out as ripple-carry chains 23 to 25 cells
+deep that repair could only size and turn SLVT. ``make synth-paths`` shows it without wires
+(``runs/1200-d-synth-paths.txt``): the energy adds took 750.9 ps at 24 cells in run release-1.4's
+netlist and 503.9 ps at 15 cells with the modules kept. The release flow adds the placement of each
+synchronizer stage beside the stage that it feeds, which cured the slew of run 1200-d.
+
+Run release-1.4b signed off the 1.2 GHz layout with these results, against the 1.125 GHz grade of the
 same run:
 
 .. list-table::
@@ -1841,50 +1860,44 @@ same run:
      - 1.2 GHz
    * - Setup at SS, func
      - +0.2 ps
-     - -23.8 ps, 29 endpoints
+     - +21.3 ps
    * - Setup at SS, shift
      - +294.5 ps
-     - +452.0 ps
+     - +467.9 ps
    * - Hold at FF, func and shift
      - +10.7 ps
-     - +1.1 ps
+     - +3.4 ps
    * - ``core_rst_n``, func setup at SS and shift hold at FF
      - +0.2 ps, +22.2 ps
-     - +30.4 ps, +13.7 ps
+     - +33.5 ps, +13.1 ps
    * - Standard cells, SLVT share
      - 67,267, 2.3% (after the leakage recovery)
-     - 70,385, 9.9%
+     - 72,282, 10.6%
    * - Workload power at TT
      - 38.78 mW
-     - 42.67 mW
+     - 42.54 mW
    * - Standard-cell leakage at TT and SS (``make power-split``)
      - 54.7 and 480.2 uW
-     - 153.8 and 1,213.5 uW, 47% of it in the fingers
+     - 158.6 and 1,247.6 uW, 42% of it in the fingers
    * - Static IR drop on the workload, and at peak activity (VDD, VSS)
      - 0.68%; 0.54%, 0.63%
-     - 0.715%; 0.575%, 0.626%
+     - 0.787%; 0.575%, 0.798%
 
-The reset entry closed at its cause: the early clock and one delay cell gave the functional bound
-30.4 ps while shift hold kept 13.7 ps. The 29 endpoints that miss are the energy registers of
-accumulate stages 1 and 2, behind 18-bit energy adds 23 cells deep and all SLVT, with about 1% of
-their delay in wires, so neither flavor nor placement can close them. In run 1200-c a later clock on
-those registers left them 14.1 ps short at global route, and the finger tracking and combiner sums,
-as deep and as fully SLVT, became the worst at 26.2 ps. The
-grade's AHB pins differ from the 1.125 GHz layout's, because the pin placer picks positions inside
-each pin region from the placement. The ten worst setup and hold paths are in
-``runs/worst-paths-release-1.4-1200.txt``, and the grade's cells by flavor in
-``runs/release-1.4-1200-flavors.png``. Its timing by mode, corner and clock:
+The reset entry closed at its cause: the early clock, 32.3 ps ahead of the mean, and one delay cell
+gave the functional bound 33.5 ps while shift hold kept 13.1 ps. The worst setup paths now run from
+the capture beat counter and the west input register into finger 2 (12 to 19 cells), and the worst
+hold path is ``west_data[9]`` into the west input register. The ten worst setup and hold paths are in
+``runs/worst-paths-release-1.4b-1200.txt``. Its timing by mode, corner and clock:
 
 .. include:: signoff_timing_1200.rst
 
 Open items
 ~~~~~~~~~~
 
-The grade misses setup at SS by 23.8 ps, its AHB pins are not yet placed from the 1.125 GHz
-layout's, and one net's slew is 14 ps over its limit at FF; ``signoff/pending`` lists them. A later
-clock on the registers at the end of the short adders where their paths out allow it (run 1200-c
-for the energy registers), or a retiming of those sums that keeps every port's cycle behavior, is
-the next step.
+The grade's hold margin at FF is 3.4 ps, on a west input port, and its placed utilization of 57.6% is
+near the floorplan check's bound of 59%. Cells of the kept modules carry a slash after the module in
+their names (``u_core.u_accumulate_0/energy_w[15]$_DFF_P_``), which OpenSTA's SAIF reader cannot
+take, so the drop at peak activity reads a table of pin activity instead (``make ir-peak``).
 
 The grade's RTL differs from the 1.125 GHz grade's in one module, ``bus_bridge_fabric``, because the
 1.125 GHz grade keeps the frozen RTL as released. The two grades are therefore signed off on two
