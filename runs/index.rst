@@ -254,3 +254,14 @@ Area is the standard-cell area without macros.
      - 67,267 (1.125 GHz); 70,385 (1.2 GHz)
      - 9,258 (1.125 GHz); 9,510 (1.2 GHz)
      - :doc:`release-1.4`
+   * - release-1.4b
+     - as trial-24 (1.125 GHz); with the bridge patch (1.2 GHz)
+     - make signoff, clean checkout of 5cc3ea1, status 2 (the 1.2 GHz grade's drop at peak activity could not read its SAIF; fixed and passed on the same build); 1.125 GHz grade rebuilt unchanged, SIGNOFF PASS for both layouts; 1.2 GHz grade SIGNOFF OPEN (record), then recorded and ``--release`` SIGNOFF PASS (30 passed)
+     - +0.2 func SS (1.125 GHz); +21.3 func SS (1.2 GHz)
+     - 0 (both)
+     - +10.7 func FF (1.125 GHz); +3.4 func FF (1.2 GHz)
+     - 0
+     - 0 deck markers beyond a stock block in 49 of 242 windows, both grades
+     - 67,267 (1.125 GHz); 72,282 (1.2 GHz)
+     - 9,258 (1.125 GHz); 9,688 (1.2 GHz)
+     - :doc:`release-1.4b`

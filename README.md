@@ -15,36 +15,35 @@ release-1.2, whose placement release 1.3 keeps cell for cell.
 
 ## Targets and results
 
-Release 1.4 holds two grades of the block in the same outline. Its record is run
-release-1.4, one `make signoff` on a clean checkout of commit b111cea (runs and data files only
-changed up to 4752f8d) with `build/` empty; see `runs/release-1.4.rst`.
+Release 1.4 holds two grades of the block in the same outline and pins. Its record is run
+release-1.4b, one `make signoff` on a clean checkout of commit 5cc3ea1 with `build/` empty; see
+`runs/release-1.4b.rst`.
 
-- The 1.125 GHz grade is signed off. It is release 1.3's layout, rebuilt byte for byte in its netlist
-  and DEF: the base layout and its leakage recovery, both SIGNOFF PASS.
-- The 1.2 GHz grade (core_clk at 833 ps) is not signed off. Its layout misses setup at SS in func by
-  23.8 ps on the energy adds of two accumulate stages, which are all SLVT already, and three closure
-  attempts (runs 1200-a, 1200-b, 1200-c) did not close it. Its AHB pins sit up to 16 um from the
-  1.125 GHz layout's, and one net breaks the slew limit at FF by 14 ps. These
-  items are listed in `signoff/pending`. Its reset entry, the cause found in the plan's review, is
-  closed (+30.4 ps func setup, +13.7 ps shift hold).
+- The 1.125 GHz grade is release 1.3's layout, rebuilt byte for byte in its netlist and DEF: the
+  base layout and its leakage recovery, both SIGNOFF PASS.
+- The 1.2 GHz grade (core_clk at 833 ps) is signed off: SIGNOFF PASS with `--release` after its
+  figures were recorded from the same build. Its pins, pin order, ports and outline equal the
+  1.125 GHz layout's (sign-off's frozen check). It is synthesized with the accumulate stages, the
+  fingers and the combiner kept as modules (run 1200-d), and its reset entry is clocked from an early
+  branch of the tree.
 
-Figures are at SS with extracted parasitics unless a corner is named.
+Figures are at SS with extracted parasitics unless a corner is named, all from run release-1.4b.
 
-| Target | Specification | 1.125 GHz (release-1.4) | 1.2 GHz (release-1.4) |
+| Target | Specification | 1.125 GHz | 1.2 GHz |
 |---|---|---|---|
-| Setup | the period at SS, 27 ps uncertainty, 5% OCV | +0.2 ps func (`core_rst_n`, 888 ps) | -23.8 ps func on 29 endpoints (open); shift +452.0 ps (833 ps) |
-| Hold | 8 ps uncertainty, SS and FF | +10.7 ps FF | +1.1 ps FF, +17.8 ps SS |
-| Reset entry (`core_rst_n`) | func setup at SS, shift hold at FF | +0.2 ps, +22.2 ps | +30.4 ps, +13.7 ps (early clock branch) |
-| Scan at 100 MHz | shift and capture timed | capture setup +294.5 ps, hold +10.7 ps FF; eight chains shift | capture setup +628.9 ps, hold +1.1 ps FF; eight chains shift |
+| Setup | the period at SS, 27 ps uncertainty, 5% OCV | +0.2 ps func (`core_rst_n`, 888 ps) | +21.3 ps func, +467.9 ps shift (833 ps) |
+| Hold | 8 ps uncertainty, SS and FF | +10.7 ps FF | +3.4 ps FF, +9.5 ps SS |
+| Reset entry (`core_rst_n`) | func setup at SS, shift hold at FF | +0.2 ps, +22.2 ps | +33.5 ps, +13.1 ps (early clock branch) |
+| Scan at 100 MHz | shift and capture timed | capture setup +294.5 ps, hold +10.7 ps FF; eight chains shift | capture setup +628.7 ps, hold +3.4 ps FF; eight chains shift |
 | Port delays | west 355 ps, east 400 ps, AHB 1.25 ns | met | met |
 | Throughput, latency | 64 hypotheses a cycle, at most 10 cycles | 64.000, 8 cycles | 64.000, 8 cycles at 0.833 and 0.820 ns |
-| Outline, pins | 2:1, at most 22,100 um2; the 1.2 GHz grade in the 1.125 GHz grade's place | 210.06 x 105.03 um | same outline and ports; 57 AHB pins moved (open) |
-| Static IR drop | within 2% per rail | 0.68% VDD, 0.55% VSS at TT (estimate) | 0.715% at TT (estimate, macros at 2.134 and 0.534 mW) |
-| SLVT share | at most 35% of cells | 2.3% | 9.9% of 70,385 |
-| Register file | port setup slack | +13.8 ps worst | +62.5 ps worst |
-| DRC, LVS | clean | pass; 191 of 242 windows drawn | pass; 190 of 242 windows drawn |
-| Power | reported, workload at TT | 38.8 mW | 42.7 mW |
-| Sign-off | SIGNOFF PASS and `--release` PASS | both layouts PASS, `--release` PASS | SIGNOFF FAIL: setup, AHB pins and one net's slew at FF |
+| Outline, pins | 2:1, at most 22,100 um2; the 1.2 GHz grade in the 1.125 GHz grade's place | 210.06 x 105.03 um | equal outline, ports, pins and pin order |
+| Static IR drop | within 2% per rail | 0.68% VDD, 0.55% VSS at TT (estimate) | 0.787% at TT; 0.575% VDD, 0.798% VSS at peak (estimates) |
+| SLVT share | at most 35% of cells | 2.3% | 10.6% of 72,282 |
+| Register file | port setup slack | +13.8 ps worst | +148.9 ps worst |
+| DRC, LVS | clean | pass; 191 of 242 windows drawn | pass; 49 of 242 windows drawn by sign-off |
+| Power | reported, workload at TT | 38.8 mW | 42.5 mW |
+| Sign-off | SIGNOFF PASS and `--release` PASS | both layouts PASS, `--release` PASS | PASS, `--release` PASS |
 
 ## Building and signing off
 
@@ -62,16 +61,18 @@ signoff run signoff/mangrove_srch.toml --only coverage,mutants
 ```
 
 Every make target, the sign-off commands and the checks on bad inputs are in
-[Running the flow and the checks](doc/running.rst). `signoff/pending` lists the 1.2 GHz grade's
-setup miss and its unrecorded figures.
+[Running the flow and the checks](doc/running.rst). `signoff/pending` is empty.
 
 ## What is open
 
-- The 1.2 GHz grade: setup (-23.8 ps, 29 endpoints), the AHB pin positions and order, and one net's
-  slew at FF, as above. A later clock on the accumulate registers (run 1200-c) took 25 ps from the
-  worst class at global route and is not in the released flow. Sign-off's mutant draw on its RTL
-  left one new survivor, `bridge_ack` stuck at 1 in the patched bridge, which shows only where the
-  acknowledge comes after the third request cycle.
+- The 1.2 GHz grade's hold margin is thin: +3.4 ps at FF on `west_data[9]` into the west input
+  register, and +13.1 ps on the reset entry in shift. Its utilization is 57.6% against the
+  floorplan check's upper bound of 59%.
+- `make signoff` of run release-1.4b ended with status 2, because the 1.2 GHz grade's drop at peak
+  activity could not read its SAIF. The check was fixed after the release commit and passed on the
+  same build (0.575% VDD, 0.798% VSS).
+- Sign-off's mutant draw on the 1.2 GHz grade's RTL leaves `bridge_ack` stuck at 1 in the patched
+  bridge as a bench survivor. `make grade-bridge-proof` catches it.
 - All 8,064 flops stay at LVT, 4,865 of them with more than 100 ps of setup slack. Another flavor
   moves the mean clock arrival that the port budgets count from, and `core_rst_n` has +0.2 ps against
   it (run leakage-1). The flops hold about 21 uW of the 54.7 uW at TT.
