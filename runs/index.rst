@@ -261,7 +261,7 @@ Area is the standard-cell area without macros.
      - 0 (both)
      - +10.7 func FF (1.125 GHz); +3.4 func FF (1.2 GHz)
      - 0
-     - 0 deck markers beyond a stock block in 49 of 242 windows, both grades
+     - 0 deck markers beyond a stock block in 49 of 242 windows, both grades; twelve further draws on the 1.2 GHz grade pass, 194 windows reached
      - 67,267 (1.125 GHz); 72,282 (1.2 GHz)
      - 9,258 (1.125 GHz); 9,688 (1.2 GHz)
      - :doc:`release-1.4b`

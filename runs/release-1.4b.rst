@@ -108,6 +108,10 @@ path's figures where both can run: on the leakage recovery's layout it read 0.53
 as the SAIF did in this run. The grade's cells by flavor are in ``runs/release-1.4b-1200-flavors.png``.
 
 The twelve further DRC draws on the grade's layout (``make drc-draws`` with the grade's configuration)
-ran on the same build after ``make signoff``, outside it, as in run release-1.4.
+ran on the same build after ``make signoff``, outside it, as in run release-1.4. All twelve passed,
+and with sign-off's own draw they reached 194 of the 242 windows::
+
+    drc_windows: 194 of 242 windows drawn (80.2%), 22 x 11 of 9.548 um
+    drc_windows: PASS
 
 ``make signoff`` ended with status 2, from that drop at peak activity.

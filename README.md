@@ -41,7 +41,7 @@ Figures are at SS with extracted parasitics unless a corner is named, all from r
 | Static IR drop | within 2% per rail | 0.68% VDD, 0.55% VSS at TT (estimate) | 0.787% at TT; 0.575% VDD, 0.798% VSS at peak (estimates) |
 | SLVT share | at most 35% of cells | 2.3% | 10.6% of 72,282 |
 | Register file | port setup slack | +13.8 ps worst | +148.9 ps worst |
-| DRC, LVS | clean | pass; 191 of 242 windows drawn | pass; 49 of 242 windows drawn by sign-off |
+| DRC, LVS | clean | pass; 191 of 242 windows drawn | pass; 194 of 242 windows drawn |
 | Power | reported, workload at TT | 38.8 mW | 42.5 mW |
 | Sign-off | SIGNOFF PASS and `--release` PASS | both layouts PASS, `--release` PASS | PASS, `--release` PASS |
 
