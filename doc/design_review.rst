@@ -168,7 +168,7 @@ testbench run or layout check that shows it.
        functional bound does not see the capture clock (``flow/reset_entry.tcl``).
      - every run of the grade records the shift hold slack of ``core_rst_n`` at FF beside its func
        setup slack at SS: run 1200-trial -65.9 and +19.0 ps on global-route wires, run release-1.4's
-       sign-off +30.4 and +13.7 ps, run release-1.4b's +33.5 and +13.1 ps
+       sign-off +30.4 and +13.7 ps, runs release-1.4b and release-1.4c +33.5 and +13.1 ps
    * - S2
      - At 0.833 ns three core cycles last 2.499 ns against a fabric cycle of 2.5 ns, so the crossing
        phase of the testbench moves by 1 ps per fabric cycle. The runs that reset in every cycle and
@@ -177,7 +177,7 @@ testbench run or layout check that shows it.
      - The locked bench also runs with ``+period_ns=0.820``. The phase then moves by 40 ps per fabric
        cycle and passes through every phase in about 21 fabric cycles.
      - the grade's sign-off bench at 0.833 ns and ``make bench-period BENCH_PERIOD_NS=0.820`` in
-       ``make signoff``, both passing in runs release-1.4 and release-1.4b
+       ``make signoff``, both passing in runs release-1.4, release-1.4b and release-1.4c
    * - S3
      - Found by the bench runs of S2. With the frozen RTL at 0.820 ns the errors run failed, because a
        core-domain register write ended after 4 wait states at some clock phases where the interface

@@ -106,7 +106,7 @@ Mangrove-SRCH comes in two speed grades, with ``core_clk`` at 1.125 GHz (0.888 n
 (0.833 ns) and ``fabric_clk`` at 400 MHz in both. These notes describe the 1.125 GHz grade, and this
 section gives what differs for the 1.2 GHz grade. The 1.2 GHz grade is a drop-in for the same place
 on the chip: its outline, ports, pin shapes and pin order equal the 1.125 GHz layout's, which its
-sign-off checks against that layout's routed database (run release-1.4b). Its pins are placed from
+sign-off checks against that layout's routed database (runs release-1.4b and release-1.4c). Its pins are placed from
 ``flow/pins_1125.tcl``, written from the 1.125 GHz layout.
 
 In the 1.2 GHz grade's netlist, the cells of the accumulate stages, the fingers and the combiner

@@ -9,8 +9,10 @@ Each release of Mangrove-SRCH is the layout of one run of ``make signoff`` on a 
 Release 1.4
 -----------
 
-Release 1.4 holds two grades (`Run release-1.4b: both grades signed off <../runs/release-1.4b.rst>`_,
-commit 5cc3ea1). The 1.125 GHz grade is release 1.3's layout, rebuilt byte for byte in its netlists
+Release 1.4 holds two grades. It is the layout of run release-1.4c at commit 5851ea4 (`Run
+release-1.4c: release 1.4 from one clean make signoff <../runs/release-1.4c.rst>`_), which rebuilt
+the layouts of run release-1.4b at commit 5cc3ea1 (`Run release-1.4b: both grades signed off
+<../runs/release-1.4b.rst>`_) byte for byte and ended with status 0. The 1.125 GHz grade is release 1.3's layout, rebuilt byte for byte in its netlists
 and DEF, with SIGNOFF PASS for the base layout and the leakage recovery.
 
 The 1.2 GHz grade runs ``core_clk`` at 833 ps and is signed off: SIGNOFF PASS, and ``--release``
@@ -21,9 +23,9 @@ modules in synthesis, so that ABC maps each for its own slowest path; every pin 
 file written from the 1.125 GHz layout; and each synchronizer stage is placed beside the stage that
 it feeds. Its reset entry is clocked from an early branch (+33.5 ps func setup at SS, +13.1 ps shift
 hold at FF), and its bridge keeps 5 wait states for core-domain accesses at every clock phase
-through a patch of the RTL, which a proof now covers. The make command ended with status 2, because
-the grade's drop at peak activity could not read its SAIF. The check was fixed and passed on the same
-build.
+through a patch of the RTL, which a proof now covers. The make command of run release-1.4b ended with
+status 2, because the grade's drop at peak activity could not read its SAIF. The check now reads a
+table of net activity, and run release-1.4c passed it.
 
 Run release-1.4, the first attempt, is kept in `its record <../runs/release-1.4.rst>`_. Besides the
 grade, release 1.4 brings a short README, a timing table that attributes every endpoint to a clock,

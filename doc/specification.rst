@@ -1849,7 +1849,8 @@ netlist and 503.9 ps at 15 cells with the modules kept. The release flow adds th
 synchronizer stage beside the stage that it feeds, which cured the slew of run 1200-d.
 
 Run release-1.4b signed off the 1.2 GHz layout with these results, against the 1.125 GHz grade of the
-same run:
+same run. Run release-1.4c, the release run, rebuilt both grades byte for byte with the same
+figures:
 
 .. list-table::
    :header-rows: 1

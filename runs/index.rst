@@ -265,3 +265,14 @@ Area is the standard-cell area without macros.
      - 67,267 (1.125 GHz); 72,282 (1.2 GHz)
      - 9,258 (1.125 GHz); 9,688 (1.2 GHz)
      - :doc:`release-1.4b`
+   * - release-1.4c
+     - as trial-24 (1.125 GHz); with the bridge patch (1.2 GHz)
+     - make signoff, clean checkout of 5851ea4, status 0; all three layouts rebuilt byte for byte from run release-1.4b, SIGNOFF PASS for each inside the make command, and ``--release`` SIGNOFF PASS for the leakage recovery and the 1.2 GHz grade
+     - +0.2 func SS (1.125 GHz); +21.3 func SS (1.2 GHz)
+     - 0 (both)
+     - +10.7 func FF (1.125 GHz); +3.4 func FF (1.2 GHz)
+     - 0
+     - 0 deck markers beyond a stock block in 49 of 242 windows, both grades; twelve further draws on the 1.2 GHz grade pass, 194 windows reached
+     - 67,267 (1.125 GHz); 72,282 (1.2 GHz)
+     - 9,258 (1.125 GHz); 9,688 (1.2 GHz)
+     - :doc:`release-1.4c`

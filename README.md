@@ -16,18 +16,20 @@ release-1.2, whose placement release 1.3 keeps cell for cell.
 ## Targets and results
 
 Release 1.4 holds two grades of the block in the same outline and pins. Its record is run
-release-1.4b, one `make signoff` on a clean checkout of commit 5cc3ea1 with `build/` empty; see
-`runs/release-1.4b.rst`.
+release-1.4c, one `make signoff` on a clean checkout of commit 5851ea4 with `build/` empty, which
+ended with status 0; see `runs/release-1.4c.rst`. It rebuilt the layouts of run release-1.4b
+(commit 5cc3ea1) byte for byte.
 
 - The 1.125 GHz grade is release 1.3's layout, rebuilt byte for byte in its netlist and DEF: the
   base layout and its leakage recovery, both SIGNOFF PASS.
-- The 1.2 GHz grade (core_clk at 833 ps) is signed off: SIGNOFF PASS with `--release` after its
-  figures were recorded from the same build. Its pins, pin order, ports and outline equal the
+- The 1.2 GHz grade (core_clk at 833 ps) is signed off: SIGNOFF PASS in `make signoff` and with
+  `--release` on the same build. Its pins, pin order, ports and outline equal the
   1.125 GHz layout's (sign-off's frozen check). It is synthesized with the accumulate stages, the
   fingers and the combiner kept as modules (run 1200-d), and its reset entry is clocked from an early
   branch of the tree.
 
-Figures are at SS with extracted parasitics unless a corner is named, all from run release-1.4b.
+Figures are at SS with extracted parasitics unless a corner is named, all from run release-1.4c
+(equal to run release-1.4b's).
 
 | Target | Specification | 1.125 GHz | 1.2 GHz |
 |---|---|---|---|
@@ -68,9 +70,6 @@ Every make target, the sign-off commands and the checks on bad inputs are in
 - The 1.2 GHz grade's hold margin is thin: +3.4 ps at FF on `west_data[9]` into the west input
   register, and +13.1 ps on the reset entry in shift. Its utilization is 57.6% against the
   floorplan check's upper bound of 59%.
-- `make signoff` of run release-1.4b ended with status 2, because the 1.2 GHz grade's drop at peak
-  activity could not read its SAIF. The check was fixed after the release commit and passed on the
-  same build (0.575% VDD, 0.798% VSS).
 - Sign-off's mutant draw on the 1.2 GHz grade's RTL leaves `bridge_ack` stuck at 1 in the patched
   bridge as a bench survivor. `make grade-bridge-proof` catches it.
 - All 8,064 flops stay at LVT, 4,865 of them with more than 100 ps of setup slack. Another flavor
