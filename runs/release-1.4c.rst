@@ -72,5 +72,6 @@ release-1.4b::
 
 Nothing was skipped. The open items of release 1.4 stay as the README lists them. The thinnest
 of them is the 1.2 GHz grade's hold at FF, +3.4 ps on ``west_data[9]``, although the flow repairs
-hold to a margin of 15 ps: the flow times both corners in one session on estimated wires, while
-sign-off times one corner at a time on extracted wires.
+hold to a margin of 15 ps. The flow times both corners in one session on estimated wires, while
+sign-off times one corner at a time on extracted wires. That difference is the likely cause, but it
+has not been measured on this path.
