@@ -109,11 +109,12 @@ export RESET_DELAY_CELLS = BUFx2_ASAP7_75t_SL
 export SETUP_SLACK_MARGIN = 10
 endif
 
-# The 1.2 GHz grade's pins are the 1.125 GHz layout's (make grade-pin-file writes them). Its nets
-# are split above 32 loads (flow/floorplan.tcl), and each synchronizer stage is placed beside the
-# stage that it feeds before the clock tree (flow/pre_cts.tcl).
-ifeq ($(FLOW_VARIANT),1200)
+# Both grades take the pins of release 1.3's layout (make grade-pin-file wrote them), so a new
+# synthesis moves no pin. The 1.2 GHz grade's nets are split above 32 loads (flow/floorplan.tcl),
+# and each synchronizer stage is placed beside the stage that it feeds before the clock tree
+# (flow/pre_cts.tcl).
 export MANGROVE_PIN_FILE = $(FLOW_DIR)/pins_1125.tcl
+ifeq ($(FLOW_VARIANT),1200)
 export MANGROVE_MAX_FANOUT = 32
 export MANGROVE_SYNC_TOGETHER = 1
 endif

@@ -1,8 +1,9 @@
 # Pin placement by interface
 
 # Take every pin from a pin file where one is given
-# The 1.2 GHz grade takes the 1.125 GHz layout's pins this way, so that both fit one place on the
-# chip. The placer then finds no pin left to place.
+# Both grades take release 1.3's pins this way, so that both fit one place on the chip and a new
+# synthesis moves no pin. The placer then finds no pin left to place. The regions below placed
+# those pins, and place them again for a build without the file.
 if {[info exists ::env(MANGROVE_PIN_FILE)] && $::env(MANGROVE_PIN_FILE) ne ""} {
   source $::env(MANGROVE_PIN_FILE)
   puts "Pin placement: every pin from $::env(MANGROVE_PIN_FILE)"

@@ -51,9 +51,9 @@ set ::clock_tree_built 1
 read_sdc $::env(MANGROVE_SDC)
 
 # Leave the scan enable out of setup repair
-# The flow leaves scan_en free so that the shift paths get hold repair. Sign-off holds it at 0 in
-# functional mode and times it against the 10 ns shift clock, so its 444 ps functional budget
-# here is only an artefact of the free pin.
+# The flow leaves scan_en free so that the shift paths get hold repair. Sign-off holds it constant
+# by case analysis in func, shift and capture, so no mode times its switch, and its 444 ps
+# functional budget here is only an artefact of the free pin.
 set_false_path -setup -from [get_ports scan_en]
 
 # Leave core_rst_n to its delay cells

@@ -105,7 +105,6 @@ module srch_core
   logic [5:0]          result_wr_addr;
   logic [27:0]         result_wr_data;
   logic                result_wr_final;
-  logic                search_end;
 
   assign reset = !rst_n;
 
@@ -391,7 +390,10 @@ module srch_core
     .wr_final      (result_wr_final)
   );
 
-  assign search_end = result_wr_en && result_wr_final;
+  // End the search with its last result write
+  // The count, the readable bank and search busy all change at this edge, so that a status read
+  // never sees one of them without the others.
+  assign search_done = result_wr_en && result_wr_final;
 
   srch_result_buffer u_result_buffer (
     .clk         (clk),
@@ -400,7 +402,7 @@ module srch_core
     .wr_en       (result_wr_en),
     .wr_addr     (result_wr_addr),
     .wr_data     (result_wr_data),
-    .swap        (search_end),
+    .swap        (search_done),
     .read_bank   (read_bank),
     .rd_en       (res_rd_en),
     .rd_addr     (res_rd_addr),
@@ -412,12 +414,10 @@ module srch_core
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       search_busy <= 1'b0;
-      search_done <= 1'b0;
     end else begin
-      search_done <= search_end;
       if (search_start) begin
         search_busy <= 1'b1;
-      end else if (search_end) begin
+      end else if (search_done) begin
         search_busy <= 1'b0;
       end
     end

@@ -2598,6 +2598,83 @@ module mangrove_srch_tb;
       for (int j = 0; j < 2; j++)
         cfg.nbr_phase[j] = neighbor_phase(((5 + 41 * j) * 64) % 32768, capture_stream_start, 10);
       run_search(cfg, "search of the capture restarted at the last beat");
+
+      // Search ends read back to back
+      status_at_search_ends(96);
+    endtask
+
+    // Read CORE_STATUS back to back across the ends of short searches
+    // A read that sees search busy low must already show the new bank and the new count. Each start
+    // is followed by a different number of idle fabric cycles, so that the reads meet each end at
+    // another core edge.
+    task automatic status_at_search_ends(input int searches);
+      search_cfg_t cfg;
+      logic [31:0] status;
+      bit accepted;
+      bit ended;
+      int reads;
+      int torn;
+      torn = 0;
+      for (int i = 0; i < searches; i++) begin
+        cfg = make_search(0, 0, 1, 1, 1 + i % 3);
+        for (int j = 0; j < 3; j++)
+          cfg.nbr_phase[j] = (977 * (i + 1) + 4099 * j) % 32768;
+        launch_search(cfg, "status at the search end", accepted);
+        if (!accepted)
+          return;
+        u_ahb.wait_cycles(i % 7);
+        u_ahb.queue_clear();
+        reads = 4 + 2 * cfg.pilots;
+        for (int r = 0; r < reads; r++)
+          u_ahb.queue_add(A_CORE_STATUS, 1'b0, 3'd2, 32'h0);
+        u_ahb.queue_run();
+        accesses += reads;
+        ended = 1'b0;
+        for (int r = 0; r <= reads; r++) begin
+          if (r < reads) begin
+            if (u_ahb.answer_aborted(r) || u_ahb.answer_error(r)) begin
+              fail("CORE_STATUS read failed while a search ended");
+              continue;
+            end
+            status = u_ahb.answer_rdata(r);
+          end else if (!ended) begin
+            // Poll until the end if the queued reads did not reach it
+            int polls;
+            polls = 0;
+            do begin
+              reg_read(A_CORE_STATUS, status);
+              polls++;
+            end while (status[0] && polls < 200);
+          end else begin
+            break;
+          end
+          if (status[0])
+            continue;
+          ended = 1'b1;
+          if (int'(status[15:8]) != ((search_count + 1) & 255) || int'(status[4]) == readable_bank) begin
+            torn++;
+            if (torn <= 4)
+              fail($sformatf("CORE_STATUS 0x%08h shows search busy low with count %0d and bank %0d, expected count %0d and bank %0d",
+                             status, status[15:8], status[4], (search_count + 1) & 255, 1 - readable_bank));
+          end
+        end
+        if (!ended) begin
+          fail("short search did not end");
+          return;
+        end
+        search_running = 1'b0;
+        search_count++;
+        readable_bank = 1 - readable_bank;
+        for (int w = 0; w < 2 * cfg.pilots; w++) begin
+          bank_word[readable_bank][w] = expected_result[w];
+          bank_known[readable_bank][w] = 1'b1;
+        end
+      end
+      if (torn > 4)
+        fail($sformatf("%0d CORE_STATUS reads in all showed search busy low with the old bank or count", torn));
+      check_results("status at the search end");
+      note($sformatf("%0d search ends read back to back, %0d reads with busy low and an old bank or count", searches,
+                     torn));
     endtask
 
     // ------------------------------------------------------------------
@@ -3283,7 +3360,7 @@ module mangrove_srch_tb;
         "bridge_reset": watchdog_us = 500;
         "fabric_reset": watchdog_us = 40;
         "reset_random": watchdog_us = 120;
-        "limits":       watchdog_us = 100;
+        "limits":       watchdog_us = 140;
         "errors":       watchdog_us = 60;
         "saturation":   watchdog_us = 60;
         "finger_start": watchdog_us = 60;
