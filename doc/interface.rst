@@ -155,7 +155,7 @@ for three fabric cycles. Where two counts are given, the phase of the clocks dec
        ``STATUS``
      - 0
      - ERROR
-   * - Any address below 0xF00 while ``STATUS[2]`` reads 1
+   * - A word access below 0xF00 while ``STATUS[2]`` reads 1
      - 1
      - ERROR
    * - Core-domain register, or an address below 0xF00 that the core refuses
@@ -174,7 +174,8 @@ for three fabric cycles. Where two counts are given, the phase of the clocks dec
 Every address below 0xF00 is decoded in the core domain, so an unmapped one there, a write to a read-only
 register and a refused write are all answered with ERROR after the crossing, in the same 5 wait states
 as an OKAY access. A core-domain access that starts later than the cases above, or after a fabric
-register access, gets no extra wait state.
+register access, gets no extra wait state. After a core-domain ERROR, an access whose address phase is
+the second ERROR cycle gets 0 or 1 more, and a later one none.
 
 Bridge
 ~~~~~~
@@ -243,10 +244,11 @@ Control and status
 
 A write of ``CONTROL`` with bit 0 alone starts a search if the start check passes, and one with bit 1
 alone starts a capture. The configuration error bit is set by a refused search start and cleared by an
-accepted one. ``CORE_STATUS[2]`` rises when the capture has filled the buffer and stays high until the next
-capture start or core reset. A read after an accepted start returns search busy 1 until the search ends.
-When a search ends, the readable bank bit toggles, the completed search count increments and the search
-busy bit falls, and a read that sees busy low already sees the new bank and count.
+accepted one. ``CORE_STATUS[2]`` rises, and capture busy falls, at the second core edge after the edge
+that samples buffer chip 4,095 at the west port. It stays high until the next capture start or core reset.
+A read after an accepted start returns search busy 1 until the search ends. When a search ends, the
+readable bank bit toggles, the completed search count increments and the search busy bit falls, and a read
+that sees busy low already sees the new bank and count.
 
 Search configuration
 ~~~~~~~~~~~~~~~~~~~~
@@ -366,13 +368,18 @@ Finger ``f`` (0 to 3) has its registers at 0x200 + 0x40*f. Offsets 0x1C to 0x3C 
      - ``FINGER_STATUS``
      - RO
      - 0
-     - ``[0]`` running (enabled and past its start beat), ``[31:16]`` net slip count in half chips,
+     - ``[0]`` running (enabled and started at its start beat), ``[31:16]`` net slip count in half chips,
        signed, late slips positive.
 
 A write of ``FINGER_CTRL`` with bit 0 set arms the finger. It drops whatever the finger was doing,
 including its held products and its slip count, and the finger starts again at the beat whose count equals
-``FINGER_START_BEAT``. A write with bit 0 clear stops the finger at once and clears its held products.
-The other fields are read when the finger starts, so you write them before ``FINGER_CTRL``.
+``FINGER_START_BEAT``. A write with bit 0 clear stops the finger at once and clears its held products, and
+the slip count stays until the next arm. The other fields are read when the finger starts, so you write
+them before ``FINGER_CTRL``.
+
+``FINGER_STATUS[0]`` rises at the core edge after the one that samples the start beat. A slip changes
+``FINGER_STATUS[31:16]`` at the fourth core edge after the edge that samples the beat that completes the
+early and late sums (one beat after the dump), and a stop or re-arm before then drops that slip.
 
 Results
 ~~~~~~~
@@ -463,8 +470,8 @@ To start a finger on that path at a future beat ``B``:
 * Start phase = ``pos & 1``.
 * The first chip has PN index ``t = (phi_j + B - 16*S_r - (pos >> 1)) mod 32768``. Write the I and Q
   generator states at index ``t`` to ``FINGER_PN_I`` and ``FINGER_PN_Q``.
-* A cdma2000 Walsh symbol starts at a PN index that is a multiple of 64, so the start chip is ``t mod 64``
-  and the start parity can be ``(t >> 6) & 1``.
+* A cdma2000 Walsh symbol starts at a PN index that is a multiple of 64, so the start chip is ``t mod 64``.
+  Give start parity 0 and enable the combiner before the first symbol ends, as for several fingers below.
 
 Choose ``B`` ahead of the value that ``BEAT_COUNT`` returned by more than the beats that can arrive
 before the ``FINGER_CTRL`` write completes. A finger whose start beat has already passed waits until the
@@ -520,10 +527,13 @@ Where requests meet
        over the whole set as described above.
    * - ``FINGER_CTRL`` write with bit 0 set while the finger runs, at any point in a symbol
      - The partial symbol is dropped, the held products and slip count are cleared and the finger starts
-       again at its start beat. Until then it does not take part in combining.
+       again at its start beat. Until then it does not take part in combining. If the combiner was waiting
+       for this finger's product, it releases the symbol in progress at the stop, outside the fixed
+       latency.
    * - ``FINGER_CTRL`` write with bit 0 clear while the finger runs
      - The finger stops at once and its held products are cleared. The combiner goes on with the other
-       fingers, so the symbol in progress and later ones lack this finger.
+       fingers, so the symbol in progress and later ones lack this finger. If the combiner was waiting for
+       this finger's product, it releases the symbol in progress at the stop, outside the fixed latency.
    * - Write to another finger register while the finger runs
      - No effect until the finger is armed and starts again.
    * - Write to another finger register between the arm and the start beat

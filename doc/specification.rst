@@ -235,7 +235,8 @@ The lanes run in every cycle from the first pass of a search to its last, with n
 sweeps or pilots. A search therefore takes exactly ``P*W*(N/16)*PASS_CYCLES`` lane cycles, and each lane
 cycle computes 4 x 16 = 64 chip-hypotheses. The window load for pass ``p+1`` is requested in the first cycle
 of pass ``p`` and completes within PASS_CYCLES-1 cycles, and a prime pass before the first lane cycle
-loads the first window.
+loads the first window. Search busy is high for ``P*W*(N/16)*PASS_CYCLES`` + 23 core cycles. The 23
+cycles hold the prime pass, the pipeline and the result writes.
 
 Short PN and Walsh codes
 ------------------------
@@ -304,6 +305,8 @@ chip lie half a chip before and after the on-time sample and are despread with t
      - beat ``b``, sample 0
      - beat ``b+1``, sample 0
 
+After a core reset, an early sample before the first beat taken is 0.
+
 The on-time sums are despread in the cycle after the beat that carries the on-time sample, at either
 phase. The early and late sums run one beat behind on a delayed copy of the PN chip, because only the
 tracking loop reads them.
@@ -334,20 +337,21 @@ When ``E`` and ``L`` of symbol ``n`` are complete, one beat after the dump::
    acc    = sat18s(acc + metric)
 
 ``sat18s`` saturates to -131,072 and 131,071. If tracking is enabled and ``acc >= track_thresh``, the
-finger slips early and ``acc`` returns to 0. Otherwise, if ``acc <= -track_thresh``, it slips late and
-``acc`` returns to 0. A slip moves the on-time sample of chip 0 of symbol ``n+2`` by one half chip from its
-normal place, earlier for an early slip and later for a late slip. The net slip count, in half chips, counts
-a late slip as +1 and an early slip as -1. It restarts at 0 when the finger is armed.
+finger slips early and ``acc`` returns to 0. Otherwise, if tracking is enabled and
+``acc <= -track_thresh``, it slips late and ``acc`` returns to 0. A slip moves the on-time sample of chip 0
+of symbol ``n+2`` by one half chip from its normal place, earlier for an early slip and later for a late
+slip. The net slip count, in half chips, counts a late slip as +1 and an early slip as -1. It restarts at
+0 when the finger is armed. ``acc`` starts at 0 when the finger is armed.
 
 Combiner and indicator
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The participating fingers are those that are enabled and have started. A finger joins two cycles after it
-takes its start beat, in step with the products of its first chip, and leaves at the edge that stops or
-re-arms it. The combiner has an expected parity ``e``. When at least one finger participates and every
-participating finger holds a valid product of parity ``e``, the combiner releases them. It sums ``prod_d``,
-``prod_q`` and ``pe`` over them into ``sum_d``, ``sum_q`` and ``sum_e``, clears those valid bits and
-inverts ``e``. The soft symbol is::
+The participating fingers are those that are enabled and have started. A finger joins at the release stage
+(cycle 5 of Pipeline and latency) of its start beat, in step with the products of its first chip, and
+leaves at the edge that stops or re-arms it. The combiner has an expected parity ``e``. When at least one
+finger participates and every participating finger holds a valid product of parity ``e``, the combiner
+releases them. It sums ``prod_d``, ``prod_q`` and ``pe`` over them into ``sum_d``, ``sum_q`` and
+``sum_e``, clears those valid bits and inverts ``e``. The soft symbol is::
 
    soft = sat6s((sum_d + (shift ? 1 << (shift - 1) : 0)) >>> shift)
 
@@ -416,9 +420,11 @@ products are complete one cycle after the last chip. The sums over a symbol equa
 ``prod_q`` as defined above.
 
 The latency is 8 core cycles for every symbol whose last dump comes while the combiner is enabled, for
-beats at any spacing down to one a cycle, at either phase and across slips. The limit is 10 cycles, which
-leaves two cycles for wire stages across the die if placement needs them. The latency must stay fixed,
-because the Viterbi decoder and the slot timer count on it.
+beats at any spacing down to one a cycle, at either phase and across slips. The exception is a symbol in
+progress when the latest finger is stopped or re-armed while the combiner waits for its product. The
+combiner releases that symbol at the stop, outside the fixed latency, and later symbols have the fixed
+latency again. The limit is 10 cycles, which leaves two cycles for wire stages across the die if placement needs them. The latency
+must stay fixed, because the Viterbi decoder and the slot timer count on it.
 
 In the searcher, lane ``l`` reads entry ``4k + l`` in cycle ``r`` and writes it back at the end of cycle
 ``r+3``, so the new value is visible to a read in cycle ``r+4``. The four cycles hold the read register,
