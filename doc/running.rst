@@ -62,7 +62,8 @@ Layout to placement
      - Utilization, outline, macros, halos, channel blockages, pin sides, scan chains and layers on
        the placed database
    * - ``make rf-slack``
-     - Worst setup slack of each register-file port at the slow corner
+     - Worst setup slack of each register-file port at the slow corner, on every bit: write bits into
+       the bank's entry registers, read bits out of them. A port with a bit that has no timed path fails.
    * - ``make scan-shift``
      - Shifts a pattern through each of the eight chains of the placed netlist and checks the order of
        every stage. Set ``DB_STAGE=6_final`` for the routed netlist.
@@ -285,6 +286,9 @@ only when the copy changes exactly where its source did.
        without the interrupt status reset, and the SLVT share with half the LVT cells swapped to SLVT
    * - ``make flow-check-floorplan-spoiled``
      - The floorplan check on a spoiled copy of the placed database
+   * - ``make flow-rf-slack-spoiled``
+     - The register-file port slack on placed databases with one write bit cut from its loads and with
+       the clock taken off every entry register of bank 2
    * - ``make handoff-check-failing``
      - A truncated LEF, a constraint file that sources a machine path, a model SDC without the minimum
        delays of ``west_data``, models with hold arcs 20 ps short, and a model SDC with one delay

@@ -429,9 +429,11 @@ must stay fixed, because the Viterbi decoder and the slot timer count on it.
 In the searcher, lane ``l`` reads entry ``4k + l`` in cycle ``r`` and writes it back at the end of cycle
 ``r+3``, so the new value is visible to a read in cycle ``r+4``. The four cycles hold the read register,
 the coherent add, the magnitude and the energy add. The same entry returns every PASS_CYCLES cycles, which
-is more than these four, so no forwarding is needed. The register file port nets keep the names
-``rf_rd_data_<l>`` and ``rf_wr_data_<l>`` in ``srch_core``, so that the worst setup slack of each port can be
-reported at the slow corner.
+is more than these four, so no forwarding is needed. The worst setup slack of each port is reported at
+the slow corner bit by bit (``make rf-slack``). Write bit ``b`` of lane ``l`` is timed from the write
+registers of ``u_accumulate_<l>`` into the entry registers ``u_bank_<l>.entry[46*row + b]``, and read
+bit ``b`` from those entry registers into the accumulate stage. A bit without a timed path fails the
+report.
 
 Memories
 --------

@@ -22,7 +22,7 @@ ORFS = $(MAKE) -C $(FLOW_PROJECT) -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: flow-synth flow-floorplan flow-place-gp flow-cts flow-grt flow-route flow-final flow-gds \
-  flow-check-floorplan flow-rf-slack flow-clean
+  flow-check-floorplan flow-rf-slack flow-rf-slack-spoiled flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -61,6 +61,18 @@ flow-rf-slack: flow-place-gp
 
 flow-clean:
 	$(ORFS) clean_all
+
+# The register file port slack on spoiled copies of the placed database, each of which must fail
+# with its own message: a write bit cut from its loads, and bank 2 without its clock.
+RF_SPOILED_LOG = $(FLOW_WORK)/rf_slack_spoiled
+rf_slack_spoiled = RF_SPOIL=$(1) $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/tests/cases/rf_port_slack/spoil.tcl \
+  && { RF_ODB=rf_$(1)_3_3_place_gp.odb $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/rf_port_slack.tcl \
+  >$(RF_SPOILED_LOG)_$(1).log 2>&1; test $$? -ne 0; } && grep '^rf_port_slack: FAIL' $(RF_SPOILED_LOG)_$(1).log
+flow-rf-slack-spoiled: flow-place-gp
+	mkdir -p $(FLOW_WORK)
+	$(call rf_slack_spoiled,cut_bit) | grep 'FAIL rf_wr_data_1: 1 of 46 bits not timed: 7 (no timed path)'
+	$(call rf_slack_spoiled,no_clock) | grep -c 'FAIL rf_.._data_2: no timed path' | grep -qx 2
+	@echo "flow-rf-slack-spoiled: the port slack failed on the cut bit and on the unclocked bank, as it must"
 
 # The floorplan check on a spoiled copy of the placed database, which must fail
 flow-check-floorplan-spoiled: flow-place-gp
