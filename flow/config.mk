@@ -93,19 +93,21 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # -0.1 and -0.8), with 4 ps more for the spread between runs.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
-# The delay cells in front of the reset synchronizer (flow/post_cts.tcl), about 40 ps at SS: an LVT
-# BUFx2 gives about 25 ps there and an SLVT one about 18.
-export RESET_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+# The port buffer of core_rst_n (flow/post_cts.tcl)
 export RESET_PORT_CELL = BUFx12f_ASAP7_75t_SL
 
-# The 1.2 GHz grade
+# Reset entry of both grades
 # The reset synchronizer is clocked about 30 ps ahead of the mean register clock at SS
-# (flow/reset_entry.tcl), which leaves room for one delay cell instead of two. Repair aims 10 ps
-# above zero, since run 1200-trial lost 30 ps of setup from the clock tree to global route.
-ifeq ($(FLOW_VARIANT),1200)
+# (flow/reset_entry.tcl), which leaves room for one delay cell instead of two. Without the lead the
+# 1.125 GHz grade missed the functional bound by 10.0 ps in run release-1.5.
 export RESET_CLOCK_EARLY_PS = 30
 export RESET_CLOCK_BUFFERS = BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L
 export RESET_DELAY_CELLS = BUFx2_ASAP7_75t_SL
+
+# The 1.2 GHz grade
+# Repair aims 10 ps above zero, since run 1200-trial lost 30 ps of setup from the clock tree to
+# global route.
+ifeq ($(FLOW_VARIANT),1200)
 export SETUP_SLACK_MARGIN = 10
 endif
 
