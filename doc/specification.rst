@@ -432,8 +432,9 @@ the coherent add, the magnitude and the energy add. The same entry returns every
 is more than these four, so no forwarding is needed. The worst setup slack of each port is reported at
 the slow corner bit by bit (``make rf-slack``). Write bit ``b`` of lane ``l`` is timed from the write
 registers of ``u_accumulate_<l>`` into the entry registers ``u_bank_<l>.entry[46*row + b]``, and read
-bit ``b`` from those entry registers into the accumulate stage. A bit without a timed path fails the
-report.
+bit ``b`` from those entry registers into the accumulate stage. The row select of each bank, from its
+read row register through the read multiplexer into the accumulate stage, is reported beside the
+read ports. A bit without a timed path fails the report.
 
 Memories
 --------

@@ -35,6 +35,8 @@ foreach register [all_registers -cells] {
   if {[regexp {^u_core\.u_bank_([0-3])\.entry\[([0-9]+)\]} $name -> lane index]} {
     lappend entry_cells($lane,[expr {$index % $port_width}]) $register
     set rows [expr {max($rows, $index / $port_width + 1)}]
+  } elseif {[regexp {^u_core\.u_bank_([0-3])\.rd_row} $name -> lane]} {
+    lappend row_cells($lane) $register
   } elseif {[regexp {^u_core\.u_accumulate_([0-3])[./]} $name -> lane]} {
     lappend stage_cells($lane) $register
   }
@@ -111,6 +113,29 @@ foreach direction {wr rd} {
       set worst_port $port
     }
   }
+}
+
+# Time the read row selects
+# The row register of each bank selects the entry that the read port carries. Its path through the
+# read multiplexer into the accumulate stage is reported beside the ports.
+for {set lane 0} {$lane < 4} {incr lane} {
+  set select "rf_rd_data_$lane row select"
+  if {![info exists row_cells($lane)] || ![info exists stage_cells($lane)]} {
+    puts "rf_port_slack: FAIL $select: no row register in u_core.u_bank_$lane"
+    incr failures
+    continue
+  }
+  set paths [find_timing_paths -from $row_cells($lane) \
+    -to [get_pins -of_objects $stage_cells($lane) -filter "name == D"] -path_delay max -scenes $scene \
+    -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} {
+    puts "rf_port_slack: FAIL $select: no timed path"
+    incr failures
+    continue
+  }
+  set path [lindex $paths 0]
+  puts [format "%-24s %10.1f  %s -> %s" $select [sta::time_sta_ui [$path slack]] \
+    [get_full_name [[[$path path] start_path] pin]] [get_full_name [$path pin]]]
 }
 
 # Judge the run
