@@ -165,10 +165,13 @@ testbench run or layout check that shows it.
      - Both synchronizer stages are placed beside the port buffer and clocked from an early branch of
        the register tree, about 30 ps ahead of the mean arrival at SS and inside the port-register
        skew bound of 41.7 ps. Shift hold then passes with one delay cell instead of two, and the
-       functional bound does not see the capture clock (``flow/reset_entry.tcl``).
+       functional bound does not see the capture clock (``flow/reset_entry.tcl``). Since release 1.5
+       the 1.125 GHz grade uses the same entry, because its new layout in run release-1.5 missed the
+       bound by 10.0 ps with the two delay cells.
      - every run of the grade records the shift hold slack of ``core_rst_n`` at FF beside its func
        setup slack at SS: run 1200-trial -65.9 and +19.0 ps on global-route wires, run release-1.4's
-       sign-off +30.4 and +13.7 ps, runs release-1.4b and release-1.4c +33.5 and +13.1 ps
+       sign-off +30.4 and +13.7 ps, runs release-1.4b and release-1.4c +33.5 and +13.1 ps, run
+       release-1.5b +42.1 and +6.5 ps (and +69.9 and +11.3 ps in the 1.125 GHz grade)
    * - S2
      - At 0.833 ns three core cycles last 2.499 ns against a fabric cycle of 2.5 ns, so the crossing
        phase of the testbench moves by 1 ps per fabric cycle. The runs that reset in every cycle and
@@ -177,7 +180,8 @@ testbench run or layout check that shows it.
      - The locked bench also runs with ``+period_ns=0.820``. The phase then moves by 40 ps per fabric
        cycle and passes through every phase in about 21 fabric cycles.
      - the grade's sign-off bench at 0.833 ns and ``make bench-period BENCH_PERIOD_NS=0.820`` in
-       ``make signoff``, both passing in runs release-1.4, release-1.4b and release-1.4c
+       ``make signoff``, both passing in runs release-1.4, release-1.4b, release-1.4c and
+       release-1.5b
    * - S3
      - Found by the bench runs of S2. With the frozen RTL at 0.820 ns the errors run failed, because a
        core-domain register write ended after 4 wait states at some clock phases where the interface

@@ -7,17 +7,18 @@ Viterbi decoder on its east side and the AHB-Lite fabric on its north side. Its 
 pins enter from the south. You take it as the hand-off views that ``make handoff`` writes from the
 routed layout.
 
-The release layout is release 1.3, the leakage recovery of release 1.2's layout. ``make signoff``
-writes its views to ``build/handoff_leakage/views`` (``make handoff handoff-check FLOW_VARIANT=leakage
-ASAP7_USE_VT='LVT SLVT RVT' HANDOFF_VTS='LVT SLVT RVT' HANDOFF_WORK=build/handoff_leakage``) and the
-base layout's to ``build/handoff/views``. The recovery changed cell masters only, so release 1.3 has
-release 1.2's outline, pins, placement, clock tree, chains and wires, and every coordinate, clock
-arrival and chain length below holds for both. Timing figures name the run that made them. Pin
-positions, clock arrivals and chain lengths change with every layout, so read them again from the
-views of the layout that you integrate.
+The release layout is release 1.5, the leakage recovery of the 1.125 GHz layout of run
+release-1.5b. ``make signoff`` writes its views to ``build/handoff_leakage/views`` (``make handoff
+handoff-check FLOW_VARIANT=leakage ASAP7_USE_VT='LVT SLVT RVT' HANDOFF_VTS='LVT SLVT RVT'
+HANDOFF_WORK=build/handoff_leakage``) and the base layout's to ``build/handoff/views``. The recovery
+changes cell masters only, so both have the same outline, pins, placement, clock tree, chains and
+wires. Release 1.5 is a new layout with the pins of releases 1.2 to 1.4, placed from the same pin
+file, so the pin positions below still hold. Clock arrivals, strap positions and chain lengths that
+name run release-1.1 or release-1.2 describe the layout of those releases. They change with every
+layout, so read them again from the views of the layout that you integrate.
 
-The cells of release 1.3 come in all three threshold flavors (47,690 RVT, 18,006 LVT and 1,571 SLVT
-of 67,267). Read the kit's RVT Liberty, LEF and GDS beside the LVT and SLVT ones wherever you use the
+The cells of release 1.5 come in all three threshold flavors (47,904 RVT, 18,099 LVT and 1,714 SLVT
+of 67,717). Read the kit's RVT Liberty, LEF and GDS beside the LVT and SLVT ones wherever you use the
 netlists, the SPEF or the GDS.
 
 Hand-off views
@@ -45,11 +46,11 @@ Hand-off views
      - The same models with the early clock-to-output arcs
      - Chip hold checks
    * - ``mangrove_srch.v``
-     - Netlist without supply pins and without physical-only cells, 67,273 instances with the six
+     - Netlist without supply pins and without physical-only cells, 67,723 instances with the six
        SRAMs
      - Timing with SPEF, simulation, ATPG
    * - ``mangrove_srch_pg.v``
-     - Netlist with ``VDD`` and ``VSS``, including fillers, taps and decaps, 151,712 instances
+     - Netlist with ``VDD`` and ``VSS``, including fillers, taps and decaps, 152,106 instances
      - LVS and supply-aware checks
    * - ``mangrove_srch_ss.spef``, ``_tt``, ``_ff``
      - Parasitics of the routed block
@@ -106,8 +107,8 @@ Mangrove-SRCH comes in two speed grades, with ``core_clk`` at 1.125 GHz (0.888 n
 (0.833 ns) and ``fabric_clk`` at 400 MHz in both. These notes describe the 1.125 GHz grade, and this
 section gives what differs for the 1.2 GHz grade. The 1.2 GHz grade is a drop-in for the same place
 on the chip: its outline, ports, pin shapes and pin order equal the 1.125 GHz layout's, which its
-sign-off checks against that layout's routed database (runs release-1.4b and release-1.4c). Its pins are placed from
-``flow/pins_1125.tcl``, written from the 1.125 GHz layout.
+sign-off checks against that layout's routed database (run release-1.5b). Both grades place their
+pins from ``flow/pins_1125.tcl``, written from the 1.125 GHz layout of release 1.3.
 
 In the 1.2 GHz grade's netlist, the cells of the accumulate stages, the fingers and the combiner
 carry a slash after their module instance (``u_fingers.g_finger[2].u_finger/u_tracking.late_sum[23]$_DFFE_PP_``),
@@ -116,7 +117,7 @@ for it.
 
 ``make signoff`` builds the 1.2 GHz grade's views in ``build/handoff_1200/views`` among the grade's
 checks (``make handoff handoff-check FLOW_VARIANT=1200 HANDOFF_WORK=build/handoff_1200``). The
-1.125 GHz grade's views are those of release 1.3 in ``build/handoff_leakage/views``. Both sets have
+1.125 GHz grade's views are those of release 1.5 in ``build/handoff_leakage/views``. Both sets have
 the same file names and the same cell name, ``mangrove_srch``.
 
 .. list-table::
@@ -660,10 +661,10 @@ run release-1.2 shifts a pattern through every stage of all eight chains in the 
 Not checked
 -----------
 
-The following were not checked on the layout and views of run release-1.3:
+The following were not checked on the layouts and views of run release-1.5b:
 
-* The DRC deck ran on the 49 of the die's 242 windows that sign-off draws. Twelve further draws on
-  the same layout (run release-1.3) reached 191 windows. The others were not checked.
+* The DRC deck ran on the 49 of the die's 242 windows that sign-off draws in each grade. The others
+  were not checked on these layouts.
 * No DRC or LVS ran on the hand-off GDS, and none with the SRAM layouts merged.
 * The abstract was not placed and routed in a chip, so pin access through the M1 to M8 obstructions,
   which also cover the pin shapes, was not tried.

@@ -2,9 +2,37 @@ Mangrove-SRCH release notes
 ===========================
 
 Each release of Mangrove-SRCH is the layout of one run of ``make signoff`` on a clean checkout with
-``build/`` empty. The RTL of every release is the one frozen at 6e1b53a; the 1.2 GHz grade of release
-1.4 applies ``eco/grade_1200.patch`` to a copy. The run records are listed in
+``build/`` empty. Releases 1.0 to 1.4 are built from the RTL frozen at 6e1b53a, and release 1.5
+from that RTL with the status fix of commit dd13ebe. The 1.2 GHz grade applies
+``eco/grade_1200.patch`` to a copy of the RTL. The run records are listed in
 `Runs <../runs/index.rst>`_.
+
+Release 1.5
+-----------
+
+Release 1.5 is the layout of run release-1.5b at commit 60a7a94 (`Run release-1.5b: release 1.5
+from one clean make signoff <../runs/release-1.5b.rst>`_). Both grades are synthesized and laid out
+again, in the outline and with the pins of release 1.4.
+
+* A ``CORE_STATUS`` read that returns search busy 0 now always shows the new readable bank and the new
+  completed search count. Before, a read in the core cycle after a search's last result write could
+  return busy 0 and the new bank with the old count (0x00000214 after 0x00000205). The count now
+  increments at the same edge as the bank and busy.
+* The register-file port report times every bit of each write port into the bank's entry registers
+  and of each read port out of them, and reports each bank's read row select. A port with a bit that
+  has no timed path fails the report.
+* The 1.125 GHz grade clocks its reset synchronizer from an early branch with one delay cell, as the
+  1.2 GHz grade does. The first run of the new RTL (`run release-1.5 <../runs/release-1.5.rst>`_)
+  missed the functional bound of ``core_rst_n`` by 10.0 ps with the two delay cells of release 1.4.
+* Both grades take release 1.3's pin file, so their pins do not move with a new synthesis.
+
+The base layout, its leakage recovery and the 1.2 GHz grade gave SIGNOFF PASS inside the make command,
+and ``--release`` gave SIGNOFF PASS for the leakage recovery and the 1.2 GHz grade on the same build.
+The 1.125 GHz grade has +10.6 ps of setup at SS and +11.3 ps of hold at FF after the recovery, and the
+1.2 GHz grade +23.7 ps and +3.3 ps. The documents also state the rules that the interface and
+specification had left open: the start parity of a lone finger, wait states after a core-domain ERROR,
+the edges of capture done and of ``FINGER_STATUS``, how long search busy stays high, and the symbol that
+a stopped finger releases outside the fixed latency.
 
 Release 1.4
 -----------

@@ -661,8 +661,8 @@ are results of the placer and can change from one run to the next.
 
 .. figure:: layout.png
 
-   Placed cells of run route-24 colored by unit, with the six SRAM macros and the signal pins by group
-   (drawn by ``scripts/render_layout.py --floorplan``)
+   Placed cells of the 1.125 GHz grade in run release-1.5b colored by unit, with the six SRAM macros and
+   the signal pins by group (drawn by ``scripts/render_layout.py --floorplan``)
 
 Macros
 ~~~~~~
@@ -1515,6 +1515,12 @@ in mW:
      - 39.469
      - 38.775
 
+Release 1.5 recovers its own layout in the same way (run release-1.5b). The recovery swapped 48,741
+of the 67,717 standard cells, leaving 1,714 SLVT, 18,099 LVT and 47,904 RVT cells (SLVT share 6.0% to
+2.5%). Standard-cell leakage fell from 121.4 to 56.7 uW at TT (-53.3%), from 1,019.8 to 492.2 uW at
+SS and from 70.4 to 34.4 uW at FF, and the workload power from 39.709 to 39.015 mW. The tables of
+this section are those of release 1.3.
+
 The macros leak 773.4 uW in their typical-only models, which no swap reaches. Internal power falls
 because an RVT cell's inputs load their drivers less, and the switching power for the same reason.
 
@@ -1778,25 +1784,27 @@ runs the grade's own checks, described in *Running the flow and the checks*.
 Reset entry
 ~~~~~~~~~~~
 
-In the 1.125 GHz grade the first synchronizer stage is clocked about 40 ps after the mean arrival at
-SS, and the port buffer and two delay cells in front of it give the shift hold check at FF the delay
-that it needs (see Clocks, resets and modes). The functional bound kept +0.2 ps in release 1.3. At
-833 ps the bound loses 55 ps and the input delay only 27.5 ps, which leaves about -27 ps. The delay
+Up to release 1.4 the 1.125 GHz grade clocked the first synchronizer stage about 40 ps after the mean
+arrival at SS, and the port buffer and two delay cells in front of it gave the shift hold check at FF
+the delay that it needs (see Clocks, resets and modes). The functional bound kept +0.2 ps in release
+1.3, and -10.0 ps on the new placement of run release-1.5. At 833 ps the bound loses 55 ps and the
+input delay only 27.5 ps, which leaves about -27 ps. The delay
 cells are sized by the hold check, which takes the input at the mean clock arrival with a minimum delay
 of 0, and the bound is a ``set_max_delay -ignore_clock_latency``, so neither placement nor cell flavor
 recovers the difference. In run 1200-trial, with the delay cells 78 um north of the port beside the
 synchronizer, the path had -65.9 ps on global-route wires and shift hold kept +19.0 ps at FF.
 
-In the grade, ``flow/reset_entry.tcl`` runs after the clock tree, ahead of the flow's repair. It
+In both grades since release 1.5, ``flow/reset_entry.tcl`` runs after the clock tree, ahead of the
+flow's repair. It
 places both synchronizer stages one row above the port buffer and clocks them from a buffer of their
 own (``clkbuf_reset_sync``). The script tries that buffer as an SLVT and an LVT ``BUFx12`` on each
 register-tree buffer that arrives up to 60 ps before the target, and keeps the pair that lands the
 first stage's clock nearest 30 ps ahead of the mean register clock arrival at SS. The early clock
 shortens what shift hold needs, so one SLVT ``BUFx2`` replaces the two delay cells. The functional
 path, whose bound ignores clock latency, loses a delay cell and the long wire. The 30 ps lead stays
-inside the port-register skew bound of 41.7 ps.
-Every run of the grade records the shift hold slack of ``core_rst_n`` at FF beside its func setup
-slack at SS, and sign-off checks both.
+inside the port-register skew bound of 41.7 ps at 833 ps (44.4 ps at 888 ps).
+Every run records the shift hold slack of ``core_rst_n`` at FF beside its func setup slack at SS, and
+sign-off checks both.
 
 Bus bridge
 ~~~~~~~~~~
@@ -1857,9 +1865,8 @@ deep that repair could only size and turn SLVT. ``make synth-paths`` shows it wi
 netlist and 503.9 ps at 15 cells with the modules kept. The release flow adds the placement of each
 synchronizer stage beside the stage that it feeds, which cured the slew of run 1200-d.
 
-Run release-1.4b signed off the 1.2 GHz layout with these results, against the 1.125 GHz grade of the
-same run. Run release-1.4c, the release run, rebuilt both grades byte for byte with the same
-figures:
+Run release-1.5b, the release run of release 1.5, signed off both grades with these results. The
+1.125 GHz column is its leakage recovery, the layout that is handed off:
 
 .. list-table::
    :header-rows: 1
@@ -1869,64 +1876,66 @@ figures:
      - 1.125 GHz
      - 1.2 GHz
    * - Setup at SS, func
-     - +0.2 ps
-     - +21.3 ps
+     - +10.6 ps
+     - +23.7 ps
    * - Setup at SS, shift
-     - +294.5 ps
-     - +467.9 ps
+     - +334.5 ps
+     - +429.1 ps
    * - Hold at FF, func and shift
-     - +10.7 ps
-     - +3.4 ps
+     - +11.3 ps
+     - +3.3 ps
    * - ``core_rst_n``, func setup at SS and shift hold at FF
-     - +0.2 ps, +22.2 ps
-     - +33.5 ps, +13.1 ps
+     - +69.9 ps, +11.3 ps
+     - +42.1 ps, +6.5 ps
    * - Standard cells, SLVT share
-     - 67,267, 2.3% (after the leakage recovery)
-     - 72,282, 10.6%
+     - 67,717, 2.5% (after the leakage recovery)
+     - 71,986, 10.5%
    * - Workload power at TT
-     - 38.78 mW
-     - 42.54 mW
+     - 39.01 mW
+     - 42.59 mW
    * - Standard-cell leakage at TT and SS (``make power-split``)
-     - 54.7 and 480.2 uW
-     - 158.6 and 1,247.6 uW, 42% of it in the fingers
+     - 56.7 and 492.2 uW
+     - 157.3 and 1,239.0 uW, 42% of it in the fingers
    * - Static IR drop on the workload, and at peak activity (VDD, VSS)
-     - 0.68%; 0.54%, 0.63%
-     - 0.787%; 0.575%, 0.798%
+     - 0.68%; 0.54%, 0.69%
+     - 0.75%; 0.58%, 0.76%
 
-The reset entry closed at its cause: the early clock, 32.3 ps ahead of the mean, and one delay cell
-gave the functional bound 33.5 ps while shift hold kept 13.1 ps. The worst setup paths now run from
-the capture beat counter and the west input register into finger 2 (12 to 19 cells), and the worst
-hold path is ``west_data[9]`` into the west input register. The ten worst setup and hold paths are in
-``runs/worst-paths-release-1.4b-1200.txt``. Its timing by mode, corner and clock:
+The reset entry closed at its cause in both grades: the early clock and one delay cell give the
+functional bound 69.9 ps at 888 ps and 42.1 ps at 833 ps, while shift hold keeps 11.3 and 6.5 ps. The
+worst setup path of the 1.2 GHz grade runs from the combiner's indicator sums into ``east_ind``, and its
+worst hold path is ``west_data[13]`` into the west input register. The ten worst setup and hold paths
+are in ``runs/worst-paths-release-1.5b-1200.txt``. Its timing by mode, corner and clock:
 
 .. include:: signoff_timing_1200.rst
 
 Open items
 ~~~~~~~~~~
 
-The grade's hold margin at FF is 3.4 ps, on a west input port, and its placed utilization of 57.6% is
-near the floorplan check's bound of 59%. Cells of the kept modules carry a slash after the module in
-their names (``u_core.u_accumulate_0/energy_w[15]$_DFF_P_``), which OpenSTA's SAIF reader cannot
-take, so the drop at peak activity reads a table of pin activity instead (``make ir-peak``).
+The grade's hold margin at FF is 3.3 ps, on a west input port, and 6.5 ps on the reset entry in shift.
+Its placed utilization of 57.6% is near the floorplan check's bound of 59%. Cells of the kept modules
+carry a slash after the module in their names (``u_core.u_accumulate_0/energy_w[15]$_DFF_P_``), which
+OpenSTA's SAIF reader cannot take, so the drop at peak activity reads a table of pin activity instead
+(``make ir-peak``).
 
-The grade's RTL differs from the 1.125 GHz grade's in one module, ``bus_bridge_fabric``, because the
-1.125 GHz grade keeps the frozen RTL as released. The two grades are therefore signed off on two
-designs, ``design.json`` and ``design_1200.json``.
+The grade's RTL differs from the 1.125 GHz grade's in one module, ``bus_bridge_fabric``, whose patch
+only the faster clock needs. The two grades are therefore signed off on two designs, ``design.json``
+and ``design_1200.json``.
 
 Sign-off results
 ----------------
 
-These are the results of run release-1.3, ``make signoff`` on a clean checkout of commit 5b496a8,
-for the layout of the leakage recovery, which gave SIGNOFF PASS. The base layout in the same run was
-release 1.2's, rebuilt unchanged, and signed off as before. Timing uses extracted parasitics (one set
-of RC rules for every corner), propagated clocks and 5% derates. Figures on paths through the SRAMs
-rest on their typical-only models and are estimates.
+These are the results of run release-1.5b, ``make signoff`` on a clean checkout of commit 60a7a94,
+for the layout of the leakage recovery, which gave SIGNOFF PASS, as did the base layout that it
+recovers. Timing uses extracted parasitics (one set of RC rules for every corner), propagated clocks
+and 5% derates. Figures on paths through the SRAMs rest on their typical-only models and are
+estimates.
 
 .. include:: signoff_timing.rst
 
-Each register-file port's worst setup slack at SS on the routed database (specific requirement 1),
-from ``make eco-rf-slack``. The swaps used most of the write ports' margin, which the policy allows
-down to 10 ps:
+Each register-file port's worst setup slack at SS on the routed database of the leakage recovery
+(specific requirement 1), from ``make eco-rf-slack`` with the report of commit 73f1c53. Every port is
+timed on all 46 bits. The swaps used much of the row selects' margin, which the policy allows down to
+10 ps. The figures of all three layouts are in ``runs/rf-ports-release-1.5b.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -1937,40 +1946,56 @@ down to 10 ps:
      - Worst endpoint
    * - ``rf_rd_data_0``
      - 46
-     - +210.2 ps
-     - ``u_core.u_accumulate_0.entry_q[11]$_DFF_P_/D``
+     - +499.0 ps
+     - ``u_core.u_accumulate_0.entry_q[41]$_DFF_P_/D``
    * - ``rf_rd_data_1``
      - 46
-     - +232.2 ps
-     - ``u_core.u_accumulate_1.entry_q[29]$_DFF_P_/D``
+     - +511.3 ps
+     - ``u_core.u_accumulate_1.entry_q[3]$_DFF_P_/D``
    * - ``rf_rd_data_2``
      - 46
-     - +210.8 ps
-     - ``u_core.u_accumulate_2.entry_q[0]$_DFF_P_/D``
+     - +515.3 ps
+     - ``u_core.u_accumulate_2.entry_q[30]$_DFF_P_/D``
    * - ``rf_rd_data_3``
      - 46
-     - +248.1 ps
-     - ``u_core.u_accumulate_3.entry_q[4]$_DFF_P_/D``
+     - +514.5 ps
+     - ``u_core.u_accumulate_3.entry_q[19]$_DFF_P_/D``
    * - ``rf_wr_data_0``
-     - 45
-     - +32.4 ps
-     - ``u_core.u_peak_sorter.take_ahead[0][1]$_DFF_P_/D``
+     - 46
+     - +398.6 ps
+     - ``u_core.u_bank_0.entry[34]$_DFFE_PP_/D``
    * - ``rf_wr_data_1``
      - 46
-     - +13.8 ps
-     - ``u_core.u_peak_sorter.take_ahead[0][4]$_DFF_P_/D``
+     - +427.3 ps
+     - ``u_core.u_bank_1.entry[41]$_DFFE_PP_/D``
    * - ``rf_wr_data_2``
      - 46
-     - +17.5 ps
-     - ``u_core.u_peak_sorter.take_ahead[0][6]$_DFF_P_/D``
+     - +445.3 ps
+     - ``u_core.u_bank_2.entry[30]$_DFFE_PP_/D``
    * - ``rf_wr_data_3``
      - 46
-     - +46.7 ps
-     - ``u_core.u_peak_sorter.take_ahead[0][6]$_DFF_P_/D``
+     - +483.8 ps
+     - ``u_core.u_bank_3.entry[41]$_DFFE_PP_/D``
+   * - Row select of bank 0
+     - 
+     - +215.4 ps
+     - ``u_core.u_accumulate_0.entry_q[16]$_DFF_P_/D``
+   * - Row select of bank 1
+     - 
+     - +207.0 ps
+     - ``u_core.u_accumulate_1.entry_q[34]$_DFF_P_/D``
+   * - Row select of bank 2
+     - 
+     - +195.4 ps
+     - ``u_core.u_accumulate_2.entry_q[36]$_DFF_P_/D``
+   * - Row select of bank 3
+     - 
+     - +84.3 ps
+     - ``u_core.u_accumulate_3.entry_q[14]$_DFF_P_/D``
 
 .. figure:: ir_drop.png
 
-   Static IR drop of run release-1.3 at TT on the sustained workload, fed at the M9 pins
-   (``make ir-map``). The worst drop is 4.75 mV (0.68%) on VDD at result bank 1 and 3.82 mV (0.55%)
-   on VSS at a clock leaf buffer. Both are estimates, because the SRAM power comes from typical-only
-   models and the 2.0 and 0.5 mW that the requirements assume.
+   Static IR drop of the leakage recovery of run release-1.5b at TT on the sustained workload, fed at
+   the M9 pins (``make ir-map``). The worst drop is 4.75 mV (0.68%) on VDD at result bank 1 and
+   3.40 mV (0.49%) on VSS at result bank 0. Both are estimates, because the SRAM power comes from
+   typical-only models and the 2.0 and 0.5 mW that the requirements assume.

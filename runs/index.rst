@@ -276,3 +276,25 @@ Area is the standard-cell area without macros.
      - 67,267 (1.125 GHz); 72,282 (1.2 GHz)
      - 9,258 (1.125 GHz); 9,688 (1.2 GHz)
      - :doc:`release-1.4c`
+   * - release-1.5
+     - status fix (dd13ebe); with the bridge patch (1.2 GHz)
+     - make signoff, clean checkout of dd13ebe, stopped after both sign-offs; 1.125 GHz grade SIGNOFF FAIL on ``core_rst_n`` (two delay cells, no clock lead); 1.2 GHz grade SIGNOFF PASS (30 passed) with all its own checks
+     - -10.0 func SS on ``core_rst_n`` (1.125 GHz); +23.7 func SS (1.2 GHz)
+     - -10.0 (1.125 GHz); 0 (1.2 GHz)
+     - +8.2 func FF (1.125 GHz); +3.3 func FF (1.2 GHz)
+     - 0
+     - 0 deck markers beyond a stock block, both grades
+     - 67,727 (1.125 GHz); 71,986 (1.2 GHz)
+     - 9,297 (1.125 GHz); 9,661 (1.2 GHz)
+     - :doc:`release-1.5`
+   * - release-1.5b
+     - status fix (dd13ebe); with the bridge patch (1.2 GHz)
+     - make signoff, clean checkout of 60a7a94, status 0; both grades laid out again, the 1.125 GHz reset entry on an early clock branch; SIGNOFF PASS for the base layout, its leakage recovery and the 1.2 GHz grade inside the make command
+     - +10.6 func SS (1.125 GHz, leakage recovery); +23.7 func SS (1.2 GHz)
+     - 0 (both)
+     - +11.3 FF (1.125 GHz); +3.3 func FF (1.2 GHz)
+     - 0
+     - 0 deck markers beyond a stock block in 49 of 242 windows, both grades
+     - 67,717 (1.125 GHz); 71,986 (1.2 GHz)
+     - 9,298 (1.125 GHz); 9,661 (1.2 GHz)
+     - :doc:`release-1.5b`

@@ -8,43 +8,42 @@ soft symbols and quick-paging indicator decisions to the Viterbi decoder east of
 reaches it over a 32-bit AHB-Lite slave. It is one flat block, `mangrove_srch`, in ASAP7 with six SRAM
 macros, in two grades: 1.125 GHz and 1.2 GHz.
 
-![Floorplan of run release-1.2: placed cells colored by unit, the four sample banks along the north edge from the west corner, the two result banks at the east edge, and the pins by group](doc/layout.png)
+![Floorplan of run release-1.5b: placed cells colored by unit, the four sample banks along the north edge from the west corner, the two result banks at the east edge, and the pins by group](doc/layout.png)
 
-The picture is drawn by `scripts/render_layout.py --floorplan` from the placed database of run
-release-1.2, whose placement release 1.3 keeps cell for cell.
+The picture is drawn by `scripts/render_layout.py --floorplan` from the placed database of the
+1.125 GHz grade in run release-1.5b.
 
 ## Targets and results
 
-Release 1.4 holds two grades of the block in the same outline and pins. Its record is run
-release-1.4c, one `make signoff` on a clean checkout of commit 5851ea4 with `build/` empty, which
-ended with status 0; see `runs/release-1.4c.rst`. It rebuilt the layouts of run release-1.4b
-(commit 5cc3ea1) byte for byte.
+Release 1.5 holds two grades of the block in the outline and with the pins of release 1.4. Its
+record is run release-1.5b, one `make signoff` on a clean checkout of commit 60a7a94 with `build/`
+empty, which ended with status 0; see `runs/release-1.5b.rst`.
 
-- The 1.125 GHz grade is release 1.3's layout, rebuilt byte for byte in its netlist and DEF: the
-  base layout and its leakage recovery, both SIGNOFF PASS.
+- The 1.125 GHz grade is a new layout of the RTL with the status fix: the base layout and its
+  leakage recovery, both SIGNOFF PASS. Its reset synchronizer is clocked from an early branch of the
+  tree, as in the 1.2 GHz grade.
 - The 1.2 GHz grade (core_clk at 833 ps) is signed off: SIGNOFF PASS in `make signoff` and with
-  `--release` on the same build. Its pins, pin order, ports and outline equal the
-  1.125 GHz layout's (sign-off's frozen check). It is synthesized with the accumulate stages, the
-  fingers and the combiner kept as modules (run 1200-d), and its reset entry is clocked from an early
-  branch of the tree.
+  `--release` on the same build. Its pins, pin order, ports and outline equal the 1.125 GHz layout's
+  (sign-off's frozen check). It is synthesized with the accumulate stages, the fingers and the
+  combiner kept as modules.
 
-Figures are at SS with extracted parasitics unless a corner is named, all from run release-1.4c
-(equal to run release-1.4b's).
+Figures are at SS with extracted parasitics unless a corner is named, all from run release-1.5b. The
+1.125 GHz figures are those of the leakage recovery, the layout that is handed off.
 
 | Target | Specification | 1.125 GHz | 1.2 GHz |
 |---|---|---|---|
-| Setup | the period at SS, 27 ps uncertainty, 5% OCV | +0.2 ps func (`core_rst_n`, 888 ps) | +21.3 ps func, +467.9 ps shift (833 ps) |
-| Hold | 8 ps uncertainty, SS and FF | +10.7 ps FF | +3.4 ps FF, +9.5 ps SS |
-| Reset entry (`core_rst_n`) | func setup at SS, shift hold at FF | +0.2 ps, +22.2 ps | +33.5 ps, +13.1 ps (early clock branch) |
-| Scan at 100 MHz | shift and capture timed | capture setup +294.5 ps, hold +10.7 ps FF; eight chains shift | capture setup +628.7 ps, hold +3.4 ps FF; eight chains shift |
+| Setup | the period at SS, 27 ps uncertainty, 5% OCV | +10.6 ps func, +334.5 ps shift (888 ps) | +23.7 ps func, +429.1 ps shift (833 ps) |
+| Hold | 8 ps uncertainty, SS and FF | +11.3 ps FF | +3.3 ps FF, +13.3 ps SS |
+| Reset entry (`core_rst_n`) | func setup at SS, shift hold at FF | +69.9 ps, +11.3 ps | +42.1 ps, +6.5 ps |
+| Scan at 100 MHz | shift and capture timed | capture setup +334.5 ps, hold +11.3 ps FF; eight chains shift | capture setup +631.0 ps, hold +3.3 ps FF; eight chains shift |
 | Port delays | west 355 ps, east 400 ps, AHB 1.25 ns | met | met |
 | Throughput, latency | 64 hypotheses a cycle, at most 10 cycles | 64.000, 8 cycles | 64.000, 8 cycles at 0.833 and 0.820 ns |
-| Outline, pins | 2:1, at most 22,100 um2; the 1.2 GHz grade in the 1.125 GHz grade's place | 210.06 x 105.03 um | equal outline, ports, pins and pin order |
-| Static IR drop | within 2% per rail | 0.68% VDD, 0.55% VSS at TT (estimate) | 0.787% at TT; 0.575% VDD, 0.798% VSS at peak (estimates) |
-| SLVT share | at most 35% of cells | 2.3% | 10.6% of 72,282 |
-| Register file | port setup slack | +13.8 ps worst | +148.9 ps worst |
-| DRC, LVS | clean | pass; 191 of 242 windows drawn | pass; 194 of 242 windows drawn |
-| Power | reported, workload at TT | 38.8 mW | 42.5 mW |
+| Outline, pins | 2:1, at most 22,100 um2; the 1.2 GHz grade in the 1.125 GHz grade's place | 210.06 x 105.03 um, release 1.3's pins | equal outline, ports, pins and pin order |
+| Static IR drop | within 2% per rail | 0.68% VDD, 0.49% VSS at TT; 0.54% VDD, 0.69% VSS at peak (estimates) | 0.71% VDD, 0.75% VSS at TT; 0.58% VDD, 0.76% VSS at peak (estimates) |
+| SLVT share | at most 35% of cells | 2.5% of 67,717 | 10.5% of 71,986 |
+| Register file | port setup slack | ports +398.6 ps worst; read row select +84.3 ps | ports +450.4 ps worst; read row select +209.9 ps |
+| DRC, LVS | clean | pass; 49 of 242 windows drawn | pass; 49 of 242 windows drawn |
+| Power | reported, workload at TT | 39.0 mW | 42.6 mW |
 | Sign-off | SIGNOFF PASS and `--release` PASS | both layouts PASS, `--release` PASS | PASS, `--release` PASS |
 
 ## Building and signing off
@@ -67,17 +66,22 @@ Every make target, the sign-off commands and the checks on bad inputs are in
 
 ## What is open
 
-- The 1.2 GHz grade's hold margin is thin: +3.4 ps at FF on `west_data[9]` into the west input
-  register, and +13.1 ps on the reset entry in shift. Its utilization is 57.6% against the
-  floorplan check's upper bound of 59%.
+- The 1.2 GHz grade's hold margin is thin: +3.3 ps at FF on `west_data[13]` into the west input
+  register, and +6.5 ps on the reset entry in shift. Its utilization is 57.6% against the
+  floorplan check's upper bound of 59%. The flow repairs hold with a 15 ps margin; the likely cause
+  of the loss, not measured on these paths, is that the flow times both corners in one session on
+  estimated wires and sign-off one corner at a time on extracted wires.
+- The 1.125 GHz grade has +10.6 ps of setup at SS and +11.3 ps of hold at FF after the leakage
+  recovery, against +0.2 and +10.7 ps in release 1.4.
 - Sign-off's mutant draw on the 1.2 GHz grade's RTL leaves `bridge_ack` stuck at 1 in the patched
   bridge as a bench survivor. `make grade-bridge-proof` catches it.
-- All 8,064 flops stay at LVT, 4,865 of them with more than 100 ps of setup slack. Another flavor
-  moves the mean clock arrival that the port budgets count from, and `core_rst_n` has +0.2 ps against
-  it (run leakage-1). The flops hold about 21 uW of the 54.7 uW at TT.
+- All 8,063 flops stay at LVT, 4,619 of them with at least 100 ps of setup slack. Another flavor
+  moves the mean clock arrival that the port budgets count from (run leakage-1, on release 1.2's
+  layout). The standard cells leak 56.7 uW at TT after the recovery.
 - The swap step times SS and FF in one session, so its port slacks differ from sign-off's by a
   picosecond or two. The endpoint tables judge the result in one-corner sessions.
-- 51 of the 242 DRC windows, most of them over the sample banks, were reached by no draw.
+- Sign-off's DRC draw reached 49 of the 242 windows of each grade. No further draws were run on the
+  layouts of release 1.5.
 - The IR drop leaves out the package and the SRAMs have only typical models, so drop, power and SRAM
   path figures are estimates. The peak figure leaves out glitches.
 - The 14-bit coherent and 18-bit energy saturation cannot be reached by any input, as the
