@@ -35,7 +35,7 @@ Figures are at SS with extracted parasitics unless a corner is named, all from r
 | Setup | the period at SS, 27 ps uncertainty, 5% OCV | +10.6 ps func, +334.5 ps shift (888 ps) | +23.7 ps func, +429.1 ps shift (833 ps) |
 | Hold | 8 ps uncertainty, SS and FF | +11.3 ps FF | +3.3 ps FF, +13.3 ps SS |
 | Reset entry (`core_rst_n`) | func setup at SS, shift hold at FF | +69.9 ps, +11.3 ps | +42.1 ps, +6.5 ps |
-| Scan at 100 MHz | shift and capture timed | capture setup +334.5 ps, hold +11.3 ps FF; eight chains shift | capture setup +631.0 ps, hold +3.3 ps FF; eight chains shift |
+| Scan at 100 MHz | shift and capture timed | capture setup +334.5 ps, hold +11.3 ps FF; eight chains shift | capture setup +429.1 ps, hold +3.3 ps FF; eight chains shift |
 | Port delays | west 355 ps, east 400 ps, AHB 1.25 ns | met | met |
 | Throughput, latency | 64 hypotheses a cycle, at most 10 cycles | 64.000, 8 cycles | 64.000, 8 cycles at 0.833 and 0.820 ns |
 | Outline, pins | 2:1, at most 22,100 um2; the 1.2 GHz grade in the 1.125 GHz grade's place | 210.06 x 105.03 um, release 1.3's pins | equal outline, ports, pins and pin order |
