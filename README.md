@@ -71,8 +71,8 @@ Every make target, the sign-off commands and the checks on bad inputs are in
   floorplan check's upper bound of 59%. The flow repairs hold with a 15 ps margin; the likely cause
   of the loss, not measured on these paths, is that the flow times both corners in one session on
   estimated wires and sign-off one corner at a time on extracted wires.
-- The 1.125 GHz grade has +10.6 ps of setup at SS and +11.3 ps of hold at FF after the leakage
-  recovery, against +0.2 and +10.7 ps in release 1.4.
+- The leakage recovery took the read row select of register-file bank 3 to +84.3 ps (+221.5 ps
+  before it), above the swap policy's floor of 10 ps.
 - Sign-off's mutant draw on the 1.2 GHz grade's RTL leaves `bridge_ack` stuck at 1 in the patched
   bridge as a bench survivor. `make grade-bridge-proof` catches it.
 - All 8,063 flops stay at LVT, 4,619 of them with at least 100 ps of setup slack. Another flavor
