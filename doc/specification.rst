@@ -508,11 +508,9 @@ not (section Scan capture).
 
 In func mode ``core_rst_n`` is bounded to 888 ps from the port, with the 444 ps input budget counted
 from the mean clock arrival, and has no hold check. In scan shift it is an ordinary input of the shift
-clock, with a hold check against a minimum input delay of 0. The first synchronizer stage is clocked
-about 40 ps after the mean arrival at SS, so that check needs delay in front of the stage that the
-functional bound can just afford (54.2 ps of setup in run close1). The flow therefore places one
-BUFx2 there after the clock tree and leaves the pin out of its own setup repair, so that hold repair
-can add the rest. Sign-off checks both.
+clock, with a hold check against a minimum input delay of 0. Both synchronizer stages are clocked
+from a buffer of their own, which the flow aims at 30 ps ahead of the mean register clock arrival at
+SS, and one SLVT ``BUFx2`` stands in front of the first stage (see Reset entry). Sign-off checks both.
 
 Scan
 ~~~~
@@ -718,9 +716,12 @@ the SRAM pin nets overflow where the channels open into the core.
 Pins
 ~~~~
 
-The pin placement script gives each group of ports a region on one edge, as a fraction of the die's side,
-and keeps every bus together and in bit order. The pin placer then chooses each pin's slot inside its
-region, next to the cells it connects. West and east pins are on M4, north and south pins on M5.
+Both grades place every pin from ``flow/pins_1125.tcl``, which ``make grade-pin-file`` writes from the
+final database of the 1.125 GHz layout of release 1.3, so a new synthesis moves no pin and both grades
+fit one place on the chip. In a build without the file, the pin placement script gives each group of
+ports a region on one edge, as a fraction of the die's side, and keeps every bus together and in bit
+order, and the pin placer chooses each pin's slot inside its region, next to the cells it connects.
+The file holds the pins that this placed. West and east pins are on M4, north and south pins on M5.
 
 .. list-table::
    :header-rows: 1
@@ -729,7 +730,7 @@ region, next to the cells it connects. West and east pins are on M4, north and s
    * - Ports
      - Edge
      - Region
-     - Placed in run route-24
+     - Placed (``flow/pins_1125.tcl``)
    * - ``west_valid``, ``west_data`` (17 pins)
      - west
      - y 46.21 to 58.82 (44% to 56%)
@@ -1431,7 +1432,7 @@ Policy
      - LVT to RVT, SLVT to LVT or RVT, to the same cell of the other flavor
    * - Cells that keep their flavor
      - the clock network (tree buffers, clock gates, the macros' clock path), the reset port buffer and
-       the two reset delay cells, and every flop
+       the reset delay cell, and every flop
    * - Slack
      - no endpoint ends with less than the smaller of its base slack and 10 ps, for setup at SS and
        hold at SS and FF, in modes func, shift and capture
@@ -1726,7 +1727,8 @@ back to a period of its own.
 The grade is synthesized again and built in its own results folder
 (``build/flow/results/asap7/mangrove_srch/1200``). Run 1200-trial took the frozen RTL through global
 route with the base flow and only the period changed. Its failing endpoints, and those of the runs
-after it, led to the settings below, which ``flow/config.mk`` sets for variant 1200 alone.
+after it, led to the settings below, which ``flow/config.mk`` sets for variant 1200 alone. Both
+grades share the reset entry below and the pin file of section Pins.
 
 .. list-table::
    :header-rows: 1
@@ -1751,20 +1753,6 @@ after it, led to the settings below, which ``flow/config.mk`` sets for variant 1
      - 10 ps
      - The trial lost 30 ps of setup from the clock tree (-2.7 ps after repair) to global route
        (-32.7 ps before repair).
-   * - ``RESET_CLOCK_EARLY_PS``
-     - 
-     - 30 ps
-     - The lead of the reset synchronizer's clock, see Reset entry
-   * - ``RESET_DELAY_CELLS``
-     - LVT and SLVT ``BUFx2``
-     - SLVT ``BUFx2``
-     - One delay cell on the early clock, see Reset entry
-   * - ``MANGROVE_PIN_FILE``
-     - 
-     - ``flow/pins_1125.tcl``
-     - Every pin is placed as in the 1.125 GHz layout, from a file that ``make grade-pin-file`` writes
-       from that layout's final database. The pin placer would otherwise choose positions inside
-       each pin region from the placement (57 AHB pins up to 16 um away in run release-1.4).
    * - ``MANGROVE_MAX_FANOUT``
      - 
      - 32
@@ -1784,27 +1772,49 @@ runs the grade's own checks, described in *Running the flow and the checks*.
 Reset entry
 ~~~~~~~~~~~
 
-Up to release 1.4 the 1.125 GHz grade clocked the first synchronizer stage about 40 ps after the mean
-arrival at SS, and the port buffer and two delay cells in front of it gave the shift hold check at FF
-the delay that it needs (see Clocks, resets and modes). The functional bound kept +0.2 ps in release
-1.3, and -10.0 ps on the new placement of run release-1.5. At 833 ps the bound loses 55 ps and the
-input delay only 27.5 ps, which leaves about -27 ps. The delay
-cells are sized by the hold check, which takes the input at the mean clock arrival with a minimum delay
-of 0, and the bound is a ``set_max_delay -ignore_clock_latency``, so neither placement nor cell flavor
-recovers the difference. In run 1200-trial, with the delay cells 78 um north of the port beside the
-synchronizer, the path had -65.9 ps on global-route wires and shift hold kept +19.0 ps at FF.
+The two checks of ``core_rst_n`` pull its delay opposite ways. In func the path from the port to the
+first synchronizer stage has a ``set_max_delay -ignore_clock_latency`` of one core period, with half
+the period as input delay. In shift the pin is an ordinary input whose hold check at FF counts from
+the mean register clock arrival with a minimum input delay of 0, so the first stage's clock arrival,
+its hold time and the hold uncertainty must all be covered by delay in front of the stage. That delay
+counts against the functional bound at SS, and at 833 ps the bound cannot afford it for a stage
+clocked at the mean arrival (row S1 of *Mangrove-SRCH design review*).
 
-In both grades since release 1.5, ``flow/reset_entry.tcl`` runs after the clock tree, ahead of the
-flow's repair. It
-places both synchronizer stages one row above the port buffer and clocks them from a buffer of their
-own (``clkbuf_reset_sync``). The script tries that buffer as an SLVT and an LVT ``BUFx12`` on each
-register-tree buffer that arrives up to 60 ps before the target, and keeps the pair that lands the
-first stage's clock nearest 30 ps ahead of the mean register clock arrival at SS. The early clock
-shortens what shift hold needs, so one SLVT ``BUFx2`` replaces the two delay cells. The functional
-path, whose bound ignores clock latency, loses a delay cell and the long wire. The 30 ps lead stays
-inside the port-register skew bound of 41.7 ps at 833 ps (44.4 ps at 888 ps).
-Every run records the shift hold slack of ``core_rst_n`` at FF beside its func setup slack at SS, and
-sign-off checks both.
+Both grades therefore clock the synchronizer early. ``flow/reset_entry.tcl`` runs after the clock
+tree, ahead of the flow's repair. It places both stages one row above the port buffer and clocks them
+from a buffer of their own (``clkbuf_reset_sync``). The script tries that buffer as an SLVT and an LVT
+``BUFx12`` on each register-tree buffer that arrives up to 60 ps before the target, and keeps the pair
+that lands the first stage's clock nearest 30 ps ahead of the mean register clock arrival at SS. The
+earlier capture clock shortens the delay that shift hold needs, and the functional bound does not see
+it. One SLVT ``BUFx2`` in front of the first stage gives the rest of the hold delay. The flow's repair
+leaves the pin out of both setup and hold repair and keeps the port buffer and the delay cell
+unchanged. The 30 ps lead stays inside the port-register skew bound of 44.4 ps at 888 ps (41.7 ps at
+833 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Setting in ``flow/config.mk``
+     - Value
+     - Use
+   * - ``RESET_PORT_CELL``
+     - ``BUFx12f_ASAP7_75t_SL``
+     - The port buffer, sized for a sharp edge at the first stage
+   * - ``RESET_CLOCK_EARLY_PS``
+     - 30
+     - The target lead of the first stage's clock over the mean register clock at SS
+   * - ``RESET_CLOCK_BUFFERS``
+     - ``BUFx12_ASAP7_75t_SL``, ``BUFx12_ASAP7_75t_L``
+     - The masters tried for ``clkbuf_reset_sync``
+   * - ``RESET_DELAY_CELLS``
+     - ``BUFx2_ASAP7_75t_SL``
+     - The delay cell in front of the first stage
+
+The lead that the tree offers depends on the branches near the target. In run release-1.5b the
+first stage was clocked 20.7 ps ahead of the mean in the 1.125 GHz grade and 17.0 ps ahead in the
+1.2 GHz grade. Every run records the shift hold slack of ``core_rst_n`` at FF beside its func setup
+slack at SS, and sign-off checks both.
 
 Bus bridge
 ~~~~~~~~~~

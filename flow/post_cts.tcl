@@ -56,11 +56,11 @@ read_sdc $::env(MANGROVE_SDC)
 # functional budget here is only an artefact of the free pin.
 set_false_path -setup -from [get_ports scan_en]
 
-# Leave core_rst_n to its delay cells
+# Leave core_rst_n to its delay cell
 # The flow holds the pin to the functional bound of one core period and keeps its hold check, which
 # only scan shift needs, and its estimates of both missed sign-off's by tens of ps. With the bound in place,
 # repair left the hold miss (-17.6 ps at SS in run close1); with the bound cut, hold repair added
-# 88 ps and broke the bound by 28.9 ps (run close4). The pin is left to the delay cells below.
+# 88 ps and broke the bound by 28.9 ps (run close4). The pin is left to the delay cell below.
 set_false_path -setup -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -90,11 +90,10 @@ report_worst_slack -min -digits 1
 repair_timing_helper
 
 # Delay core_rst_n into its synchronizer
-# In scan shift the first synchronizer stage is clocked about 40 ps after the mean arrival at SS.
-# Sign-off of run close1 left a window of 54.2 ps of functional setup against 17.6 ps (SS) and
-# 12.8 ps (FF) of missing shift hold, so the cells aim at about 40 ps at SS. That run's port buffer
-# was a BUFx12f, which the chain needs for a sharp edge; the port buffer is set to it, and it and
-# the cells are kept from later repair. The new cells are tied to the supplies at once.
+# The shift hold check at FF counts from the mean clock arrival, and reset_entry.tcl has clocked the
+# first stage ahead of it, so the cells of RESET_DELAY_CELLS (one SLVT BUFx2) give the rest of the
+# delay. The port buffer becomes RESET_PORT_CELL, a BUFx12f for a sharp edge at the stage, and it
+# and the cells are kept from later repair. The new cells are tied to the supplies at once.
 set reset_flop [get_cells {u_core_reset_sync.stage[0]$_DFF_P_}]
 set reset_pin [get_pins -of_objects $reset_flop -filter "name == D"]
 set reset_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $reset_pin] -filter "direction == output"]]
