@@ -294,7 +294,7 @@ Area is the standard-cell area without macros.
      - 0 (both)
      - +11.3 FF (1.125 GHz); +3.3 func FF (1.2 GHz)
      - 0
-     - 0 deck markers beyond a stock block in 49 of 242 windows, both grades
+     - 0 deck markers beyond a stock block in 49 of 242 windows, both grades; twelve further draws on each grade pass, 194 and 196 windows reached
      - 67,717 (1.125 GHz); 71,986 (1.2 GHz)
      - 9,298 (1.125 GHz); 9,661 (1.2 GHz)
      - :doc:`release-1.5b`

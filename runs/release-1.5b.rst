@@ -114,9 +114,30 @@ All 368 bits are timed in each of the three layouts. On the base layout the port
 and the row selects' +221.5 ps; the leakage recovery took the row select of bank 3 to +84.3 ps,
 above the policy's floor of 10 ps. The 1.2 GHz grade has +450.4 ps and +209.9 ps.
 
+Further DRC draws
+-----------------
+
+After the make command, ``make drc-draws`` ran the deck on twelve further draws (``--seed 1`` to
+``12``) of the leakage recovery's layout and of the 1.2 GHz grade, on the same build at commit
+de95111, the two sets side by side at 7 jobs each and about 5 minutes a draw. Every draw passed with
+no marker beyond a stock block's classes. With sign-off's own draw they reached 194 windows of the
+leakage recovery and 196 of the 1.2 GHz grade::
+
+    leakage-drc-seed-1       pass            0       49    38
+    leakage-drc-seed-12      pass            0       49     0
+    drc_windows: 194 of 242 windows drawn (80.2%), 22 x 11 of 9.548 um
+    drc_windows: PASS
+    grade1200-drc-seed-1     pass            0       49    39
+    grade1200-drc-seed-12    pass            0       49     0
+    drc_windows: 196 of 242 windows drawn (81.0%), 22 x 11 of 9.548 um
+    drc_windows: PASS
+
+The windows never drawn lie mostly in the north-west, over the sample banks. The
+base layout, whose routing the leakage recovery keeps, had no draws beyond sign-off's.
+
 What was not run
 ----------------
 
-No DRC draws beyond sign-off's own were run on these layouts, so 193 of the 242 windows of each grade
-went unchecked. The floorplan picture ``doc/layout.png`` was drawn from this run's placed database of
+The deck did not run on 48 windows of the leakage recovery's layout and 46 of the 1.2 GHz grade's.
+The floorplan picture ``doc/layout.png`` was drawn from this run's placed database of
 the 1.125 GHz grade, and ``doc/ir_drop.png`` is the leakage recovery's map from ``make ir-map``.

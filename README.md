@@ -42,7 +42,7 @@ Figures are at SS with extracted parasitics unless a corner is named, all from r
 | Static IR drop | within 2% per rail | 0.68% VDD, 0.49% VSS at TT; 0.54% VDD, 0.69% VSS at peak (estimates) | 0.71% VDD, 0.75% VSS at TT; 0.58% VDD, 0.76% VSS at peak (estimates) |
 | SLVT share | at most 35% of cells | 2.5% of 67,717 | 10.5% of 71,986 |
 | Register file | port setup slack | ports +398.6 ps worst; read row select +84.3 ps | ports +450.4 ps worst; read row select +209.9 ps |
-| DRC, LVS | clean | pass; 49 of 242 windows drawn | pass; 49 of 242 windows drawn |
+| DRC, LVS | clean | pass; 194 of 242 windows drawn | pass; 196 of 242 windows drawn |
 | Power | reported, workload at TT | 39.0 mW | 42.6 mW |
 | Sign-off | SIGNOFF PASS and `--release` PASS | both layouts PASS, `--release` PASS | PASS, `--release` PASS |
 
@@ -80,8 +80,9 @@ Every make target, the sign-off commands and the checks on bad inputs are in
   layout). The standard cells leak 56.7 uW at TT after the recovery.
 - The swap step times SS and FF in one session, so its port slacks differ from sign-off's by a
   picosecond or two. The endpoint tables judge the result in one-corner sessions.
-- Sign-off's DRC draw reached 49 of the 242 windows of each grade. No further draws were run on the
-  layouts of release 1.5.
+- Sign-off's DRC draw and twelve further draws reached 194 of the 242 windows of the 1.125 GHz
+  layout and 196 of the 1.2 GHz grade's (run release-1.5b). The rest, mostly over the sample banks,
+  went undrawn.
 - The IR drop leaves out the package and the SRAMs have only typical models, so drop, power and SRAM
   path figures are estimates. The peak figure leaves out glitches.
 - The 14-bit coherent and 18-bit energy saturation cannot be reached by any input, as the
