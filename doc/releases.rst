@@ -29,7 +29,9 @@ again, in the outline and with the pins of release 1.4.
 The base layout, its leakage recovery and the 1.2 GHz grade gave SIGNOFF PASS inside the make command,
 and ``--release`` gave SIGNOFF PASS for the leakage recovery and the 1.2 GHz grade on the same build.
 The 1.125 GHz grade has +10.6 ps of setup at SS and +11.3 ps of hold at FF after the recovery, and the
-1.2 GHz grade +23.7 ps and +3.3 ps. The documents also state the rules that the interface and
+1.2 GHz grade +23.7 ps and +3.3 ps. Sign-off's DRC draw and twelve further draws found no marker
+beyond a stock block's in 194 of the 242 windows of the 1.125 GHz layout and 196 of the 1.2 GHz
+grade's. The documents also state the rules that the interface and
 specification had left open: the start parity of a lone finger, wait states after a core-domain ERROR,
 the edges of capture done and of ``FINGER_STATUS``, how long search busy stays high, and the symbol that
 a stopped finger releases outside the fixed latency.
