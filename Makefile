@@ -212,7 +212,7 @@ drc-draws:
 	exit $$status
 
 # Everything that continuous integration runs
-ci: bench coverage revisit mutants place-grades xcheck scan-shift vt-share
+ci: bench coverage revisit mutants place-grades xcheck scan-shift vt-share map-bench map-bench-mutant
 
 # Placement, early sign-off and floorplan check of both grades side by side, 4 threads each
 # Each grade's log is printed once both have finished. PLACE_MAKEFILE and PLACE_LOGS name another

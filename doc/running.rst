@@ -32,7 +32,8 @@ Bench and continuous integration
      - The test command, which ``.ci/run`` runs step by step: lock, design and the twelve bench runs,
        coverage, the revisit covers, mutants, the flow through global placement with early sign-off
        and the floorplan and scan check for both grades (``make place-grades``), the four-state run,
-       the scan shift and the SLVT share. It takes about 15 minutes on 8 cores.
+       the scan shift, the SLVT share, the register map bench and that bench on its bad input. It
+       takes about 15 minutes on 8 cores.
    * - ``make bench``
      - ``signoff run --only lock,design,bench``
    * - ``make coverage``
@@ -44,6 +45,14 @@ Bench and continuous integration
      - The mutant check of the bench
    * - ``make xcheck``
      - Four-state Icarus run of the RTL, in which no control output may be unknown after the resets
+   * - ``make map-bench``
+     - The register map bench (``scripts/map_bench.sv``), built with Verilator: every word of the
+       4 KB space read after reset, every read-write register written with its own value, every
+       unmapped word and read-only register written with all ones, and every word read again. A
+       mapped word must answer OKAY, an unmapped word and a write to a read-only register ERROR, and
+       every read-write register must read back its own value through its field mask. ``MAP_RTL``
+       names another RTL folder and ``MAP_PERIOD_NS`` the core period (0.888 by default). Sign-off's
+       coverage and mutant checks also run it, as an extra bench.
 
 Layout to placement
 -------------------
@@ -207,7 +216,8 @@ applied. Each ``grade-`` target below writes that copy first.
      - After ``make grade-signoff``, the floorplan and scan check, scan shift, SLVT share, capture
        timing, register-file port slack, the IR map and timing tables (``build/tables_1200``), the
        hand-off views and their read-back (``build/handoff_1200``), the power split, the four-state
-       run on the patched RTL, the locked bench at 0.820 ns, ``make grade-pin-file-check``,
+       run and the register map bench on the patched RTL, the locked bench at 0.820 ns,
+       ``make grade-pin-file-check``,
        ``make grade-bridge-proof`` and ``make grade-mutants``. The drop at
        peak activity with the scaled macro power runs beside them, logged in
        ``build/ir_peak_1200.log``.
@@ -283,7 +293,9 @@ only when the copy changes exactly where its source did.
      - Bad inputs
    * - ``make own-checks-failing``
      - Scan shift with chain 5 cut and with two stages of chain 3 swapped, the four-state run on RTL
-       without the interrupt status reset, and the SLVT share with half the LVT cells swapped to SLVT
+       without the interrupt status reset, the SLVT share with half the LVT cells swapped to SLVT, and
+       the register map bench on RTL whose finger decode compares three offset bits
+       (``make map-bench-mutant``, which must fail at the first finger offset that it maps, 0x220)
    * - ``make flow-check-floorplan-spoiled``
      - The floorplan check on a spoiled copy of the placed database
    * - ``make flow-rf-slack-spoiled``

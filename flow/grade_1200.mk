@@ -145,6 +145,8 @@ grade-checks: grade-rtl
 	  POWER_REPORT=$(CURDIR)/$(GRADE_SIGNOFF)/report.json POWER_LIMITS=$(CURDIR)/signoff/mangrove_srch_1200.limits.toml \
 	  POWER_WORK=$(CURDIR)/build/power/1200 || status=1; \
 	$(MAKE) xcheck OWN_WORK=$(CURDIR)/build/own_1200 XCHECK_RTL=$(CURDIR)/$(GRADE_RTL) || status=1; \
+	$(MAKE) map-bench OWN_WORK=$(CURDIR)/build/own_1200 MAP_RTL=$(CURDIR)/$(GRADE_RTL) \
+	  MAP_PERIOD_NS=$(GRADE_BENCH_PERIOD_NS) || status=1; \
 	$(MAKE) bench-period BENCH_PERIOD_NS=$(GRADE_BENCH_PERIOD_NS) BENCH_DESIGN=$(CURDIR)/$(GRADE_DESIGN) \
 	  BENCH_WORK=build/bench_period_1200 || status=1; \
 	$(MAKE) grade-pin-file-check || status=1; \

@@ -3,7 +3,8 @@ Runs
 
 Each row is one implementation run of the whole design at full size. Reviews that built no layout
 have their own records: :doc:`review-mutants` (three further draws of mutants, with the tests and
-proofs that followed). Setup figures are at the slow
+proofs that followed) and :doc:`map-bench` (the register map bench and the finger decode fault that
+it catches). Setup figures are at the slow
 corner (SS, 0.63 V, 100 C) with 27 ps of uncertainty and 5% derates; after global placement they use
 placement parasitics and ideal clocks. "Flow mode" leaves ``scan_en`` free with a half-period input
 delay, as the implementation flow sees it; "func" holds it at 0, as sign-off's functional mode does.

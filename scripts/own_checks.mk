@@ -12,12 +12,12 @@ VT_LIMIT ?= 35
 OWN_THREADS ?= 4
 
 .PHONY: own-checks own-checks-failing scan-shift scan-shift-cut scan-shift-swap xcheck xcheck-no-reset \
-  vt-share vt-share-swapped
+  vt-share vt-share-swapped map-bench map-bench-mutant
 
-own-checks: scan-shift xcheck vt-share
+own-checks: scan-shift xcheck vt-share map-bench
 
 # Each of these must see its check fail
-own-checks-failing: scan-shift-cut scan-shift-swap xcheck-no-reset vt-share-swapped
+own-checks-failing: scan-shift-cut scan-shift-swap xcheck-no-reset vt-share-swapped map-bench-mutant
 
 # Scan shift through every chain of the database's netlist
 scan-shift:
@@ -55,6 +55,29 @@ xcheck-no-reset:
 	  cat $(OWN_WORK)/xcheck_no_reset.log; \
 	  test $$status -ne 0 && grep -q '^xcheck: .* ahb_irq is x at' $(OWN_WORK)/xcheck_no_reset.log
 	@echo "xcheck-no-reset: the four-state check failed on the missing reset, as it must"
+
+# Register map bench: every word of the address space read, written and read again at the ports
+# MAP_RTL names another RTL folder, such as a grade's patched copy, and MAP_PERIOD_NS the core period.
+MAP_RTL ?= $(OWN_PROJECT)/rtl
+MAP_PERIOD_NS ?= 0.888
+map-bench:
+	MAP_WORK=$(OWN_WORK)/map_bench MAP_PERIOD_NS=$(MAP_PERIOD_NS) MAP_THREADS=$(OWN_THREADS) \
+	  $(OWN_PROJECT)/scripts/map_bench.sh $(MAP_RTL)
+
+# The same on a copy of the RTL whose finger decode compares three offset bits, which must fail on the
+# first finger offset that the copy maps
+map-bench-mutant:
+	rm -rf $(OWN_WORK)/map_bench_mutant
+	mkdir -p $(OWN_WORK)/map_bench_mutant
+	cp -r $(OWN_PROJECT)/rtl $(OWN_WORK)/map_bench_mutant/rtl
+	patch -s -p1 -d $(OWN_WORK)/map_bench_mutant <$(OWN_PROJECT)/tests/cases/map_bench_finger_offset.patch
+	MAP_WORK=$(OWN_WORK)/map_bench_mutant/sim MAP_THREADS=$(OWN_THREADS) $(OWN_PROJECT)/scripts/map_bench.sh \
+	  $(OWN_WORK)/map_bench_mutant/rtl >$(OWN_WORK)/map_bench_mutant.log 2>&1; status=$$?; \
+	  cat $(OWN_WORK)/map_bench_mutant.log; \
+	  test $$status -ne 0 \
+	  && grep -q 'ERROR map: after reset: read 0x220 answered OKAY with 0x00000000, expected ERROR (unmapped)' \
+	    $(OWN_WORK)/map_bench_mutant.log
+	@echo "map-bench-mutant: the register map bench failed on the three-bit finger decode, as it must"
 
 # SLVT share of the standard cells
 vt-share:

@@ -60,3 +60,9 @@ reason = "the core holds read data and error from before it raises the acknowled
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite: HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the slave serves SEQ like NONSEQ and BUSY like IDLE"
+
+# Register map bench: every word of the address space at the ports
+[[extra_bench]]
+top = "mangrove_srch_map_tb"
+files = ["tb/mgv_ahb_master.sv", "scripts/map_bench.sv"]
+plusargs = ["+test=map"]
