@@ -46,6 +46,12 @@ stated.
        of the README (31, 95, 107), and the draw is the same
    * - ``make coverage`` with the extra bench
      - PASS, lines 99.5% and branches 98.1%, the same as the locked bench alone
+   * - The same checks of the 1.2 GHz grade (``signoff/mangrove_srch_1200.toml --only
+       coverage,mutants``)
+     - PASS; lines 99.3% and branches 97.9%; the survivors are 31, 95, 108 and the bridge's 96, as
+       the README lists them
+   * - CI (``.ci/run``) on a clean clone of 23aba8f
+     - 10 passed, 0 failed, in 1,064 s; ``map-bench`` 10 s, ``map-bench-mutant`` 8 s
 
 The uncovered line 376 of ``rtl/bus_core_regs.sv``, the default arm of the finger read select, is
 the read data of an unmapped finger offset; the decode never selects it, so it stays uncovered.
